@@ -14,5 +14,7 @@ prechange:
 reset-xcheck:
 	scripts/reset_xcheck.sh
 
+# the hand-off views once make handoff has written them
 withdrawn-search:
-	scripts/withdrawn_search.sh build/views build/abstract build/rsd_channel build/rsd_top
+	scripts/withdrawn_search.sh build/views build/abstract build/rsd_channel build/rsd_top \
+	  --if-built $(HANDOFF_CHANNEL) --if-built $(HANDOFF_TOP)

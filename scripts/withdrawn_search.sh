@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# usage: scripts/withdrawn_search.sh FOLDER...
-#   scripts/withdrawn_search.sh build/views build/abstract build/rsd_channel build/rsd_top
+# usage: scripts/withdrawn_search.sh [--if-built] FOLDER...
+#   scripts/withdrawn_search.sh build/views build/abstract build/rsd_channel build/rsd_top \
+#     --if-built build/handoff/rsd_channel --if-built build/handoff/rsd_top
 # failing input: scripts/withdrawn_search.sh tests/cases/withdrawn_search
 set -euo pipefail
 
@@ -8,8 +9,28 @@ cd "$(dirname "$0")/.."
 shape=fakeram_256x64
 python=${PYTHON_EXE:-/opt/eda/bin/python3}
 
-if [ "$#" -eq 0 ]; then
-  echo "usage: scripts/withdrawn_search.sh FOLDER..."
+# A folder after --if-built is searched like any other when it is there,
+# and only noted when it is not (the hand-off exists after make handoff).
+folders=()
+while [ "$#" -gt 0 ]; do
+  if [ "$1" = --if-built ]; then
+    if [ "$#" -lt 2 ]; then
+      echo "usage: scripts/withdrawn_search.sh [--if-built] FOLDER..."
+      exit 2
+    fi
+    if [ -e "$2" ]; then
+      folders+=("$2")
+    else
+      echo "withdrawn_search: $2 is not built, not searched"
+    fi
+    shift 2
+  else
+    folders+=("$1")
+    shift
+  fi
+done
+if [ "${#folders[@]}" -eq 0 ]; then
+  echo "usage: scripts/withdrawn_search.sh [--if-built] FOLDER..."
   exit 2
 fi
 
@@ -39,7 +60,7 @@ search_text() {
 }
 
 gds_files=()
-for folder in "$@"; do
+for folder in "${folders[@]}"; do
   if [ ! -d "$folder" ]; then
     echo "withdrawn_search: FAIL, $folder is not a folder"
     exit 1
@@ -118,6 +139,7 @@ done
 echo "withdrawn_search: searched ${count[netlist]} netlists, ${count[def]} DEF, ${count[lef]} LEF," \
      "${count[list]} view lists naming ${count[listed]} views, ${count[liberty]} Liberty," \
      "${count[gds]} GDS, ${count[odb]} databases"
+echo "withdrawn_search: searched ${folders[*]}"
 echo "withdrawn_search: $found of $total files hold $shape"
 
 if [ "$found" -gt 0 ]; then

@@ -141,7 +141,7 @@ EOF
   openroad -no_init -exit "$made/make_odb.tcl" >> "$out/withdrawn_search.made.log" 2>&1
   expect_fail withdrawn_search.bad_gds_odb \
     "$(printf '%s\n' 'found in .*rsd_channel.gds \(cells fakeram_256x64\)' 'found in .*rsd_channel.odb')" \
-    scripts/withdrawn_search.sh "$made"
+    scripts/withdrawn_search.sh --if-built "$made"
 
   folders=()
   for folder in build/views build/abstract build/rsd_channel build/rsd_top; do
@@ -152,7 +152,8 @@ EOF
     fi
   done
   if [ "${#folders[@]}" -gt 0 ]; then
-    expect_pass withdrawn_search scripts/withdrawn_search.sh "${folders[@]}"
+    expect_pass withdrawn_search scripts/withdrawn_search.sh "${folders[@]}" \
+      --if-built build/handoff/rsd_channel --if-built build/handoff/rsd_top
   fi
 fi
 
