@@ -335,7 +335,7 @@ The packet marks survive a drop.
      - the first word of a packet's first codeword or, when that codeword
        was dropped, the first word of the channel's next delivered codeword
    * - ``host_last``
-     - the last word of a packet's last codeword. The mark is lost with a
+     - The last word of a packet's last codeword. The mark is lost with a
        dropped last codeword, and the next ``host_first`` of the channel
        shows where the packet ended.
    * - ``host_fail``
@@ -363,7 +363,7 @@ Host requests that meet
      - served one after the other in round-robin order
    * - codewords of the two channels of a pair (0 and 1, or 2 and 3) reach
        the top in the same cycle
-     - order free. The channels of a pair write in alternate cycles, so
+     - Order free. The channels of a pair write in alternate cycles, so
        their codewords complete one cycle apart and either may be served
        first.
    * - codewords of channels 0 and 2, or 1 and 3, reach the top in the same
@@ -371,11 +371,11 @@ Host requests that meet
      - they complete in the same cycle and are served in round-robin order
    * - a codeword's first beat arrives at a channel with four slots taken,
        for example while the host is stalled
-     - dropped whole and counted. Its first mark moves to the channel's next
+     - Dropped whole and counted. Its first mark moves to the channel's next
        delivered codeword, and that codeword carries ``host_lost``.
    * - core reset while a word waits for ``host_ready``
-     - the word is lost, and ``host_valid`` is low from edge A + 3, where A
-       is the first edge at which ``core_rst_n`` is sampled low
+     - The word is lost, and ``host_valid`` is low from edge A + 3, where A
+       is the first edge at which ``core_rst_n`` is sampled low.
 
 Ring
 ----
@@ -551,8 +551,9 @@ Ring requests that meet
 Requests that meet inside the block
 -----------------------------------
 
-The shared memories and registers below are not visible at the ports, but
-their rules fix the timing that the ports show.
+The memories and registers below take requests from two sides. They are
+not visible at the ports, but their rules fix the timing that the ports
+show.
 
 .. list-table::
    :header-rows: 1
@@ -562,22 +563,22 @@ their rules fix the timing that the ports show.
      - Outcome
    * - block buffer (per partition)
      - chip writes and block reads
-     - words are written in even cycles and read in odd cycles, counted
-       from the partition's reset; a word completed in a read cycle is
-       written one cycle later
+     - Words are written in even cycles and read in odd cycles, counted
+       from the partition's reset. A word completed in a read cycle is
+       written one cycle later.
    * - codeword delay buffer (per partition)
      - received-byte writes and correction reads
-     - reads have priority; writes wait in an 8-word queue, which the
-       specified input rate never fills
+     - Reads have priority. Writes wait in an 8-word queue, which the
+       specified input rate never fills.
    * - syndrome registers
      - the next codeword's first byte and the key equation's load
-     - the key equation loads the syndromes in the cycle after they are
+     - The key equation loads the syndromes in the cycle after they are
        complete. Bytes arrive at most one every two cycles, so the next
        codeword's first byte never overwrites them first.
    * - output banks of a pair (channels 0 and 1, or 2 and 3)
      - the two channels' word writes and the host's reads
-     - one access per pair and cycle. Channel c writes only in cycles of
-       its own parity, counted from the top's core reset; a word waits at
+     - One access per pair and cycle. Channel c writes only in cycles of
+       its own parity, counted from the top's core reset. A word waits at
        most one cycle for that cycle. A host read of channel c's bank takes
        a cycle of the partner's parity in which the partner does not write,
        and waits otherwise.
@@ -613,7 +614,7 @@ first edge at which it is sampled high again.
    * - Ports
      - Around a core reset
    * - ``eq_*``
-     - ignored while the channel is in reset. The top's core logic runs from
+     - Ignored while the channel is in reset. The top's core logic runs from
        edge E + 3 and the channels' logic from E + 4. A chip sampled at
        E + 4 starts a packet only when ``eq_valid`` was low at E + 3 and
        ``cfg_valid`` is high. ``cfg_valid`` rises with the first transfer
@@ -624,7 +625,7 @@ first edge at which it is sampled high again.
        edge A + 3. Words transferred before A + 3 are valid. Packets in
        flight are lost, and ``host_ready`` is ignored until E + 3.
    * - ``ring_*``
-     - not affected. ``MODE`` and ``SEED`` keep their values and the core
+     - Not affected. ``MODE`` and ``SEED`` keep their values and the core
        side gets them back with the first transfer after the reset. Counter
        reads return the last snapshot until a new one lands.
 
