@@ -1,0 +1,820 @@
+buttonbush-rsd integration notes
+================================
+
+``rsd_top`` is delivered as one hard block, long and narrow, that holds four
+routed copies of the partition ``rsd_channel`` in a row along its south
+edge. The equalizer lies to the south and drives the chips of channel c
+straight into partition c. The host bridge lies to the north and takes one
+64-bit valid/ready stream from the centre of the north edge. The register
+ring runs through the block from west to east. Both levels route signals on
+M7 and below, and M8 and M9 carry power.
+
+The design is not signed off. The partition passes its whole sign-off. The
+top fails on static IR drop, on one hold endpoint, on its unbuffered ports
+and on its missing record row (see Known limits).
+
+Run B is ``make signoff`` from a clean checkout on the files of commit
+``423708a``, followed by ``make handoff``, as the run record *make signoff
+from a clean checkout* describes. Every figure in these notes is from run B
+and names the file under ``build/`` that holds it. Figures that rest on the
+memories' typical-only Liberty view are marked as estimates.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Placement
+   * - ``rsd_top``
+     - 577.152 x 91.530
+     - 573.696 x 89.370
+     - in the chip, with its south edge towards the equalizer
+   * - ``rsd_channel``
+     - 132.678 x 62.370
+     - 130.518 x 60.210
+     - ``u_channel0`` to ``u_channel3`` in ``rsd_top``, all R0, lower left
+       corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 1.152 um
+
+The sizes come from ``build/signoff/*/report.json`` and the placements from
+``build/rsd_top/final.def`` (run B). The partitions stand 143.424 um apart,
+which leaves plain channels of 10.746 um between them. There are no rows
+beside or south of the partitions. The band along the north edge, 24.84 um
+high from y = 65.61 um, holds the top's rows and the four output banks
+(``fakeram7_128x64``). Each bank stands flush with the north core edge above
+the east half of its channel's partition, turned so that its pins face the
+host port, MY for channels 0 and 1 and R0 for channels 2 and 3. Their lower
+left corners lie at y = 68.736 um and x = 74.304, 217.728, 409.536 and
+552.960 um. ``flow/top_floorplan.tcl``
+and ``flow/channel_floorplan.tcl`` place them by query.
+
+The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
+to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
+routes signals on M2 to M7 and clocks on M4 to M7, and the partition signals
+on M2 to M6.
+
+Pins
+~~~~
+
+Every signal pin is one rectangle on the die edge, 192 nm deep and as wide
+as a wire of its layer, on M5 along the north and south edges and on M4
+along the west and east. ``flow/pin_order.tcl`` writes the pin order of
+each level from its final database as ``place_pin`` commands, edge by edge
+and from the west or south end of each edge. ``make handoff``
+(``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
+and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, from the west or south end
+     - Position (um, run B)
+   * - south
+     - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
+       ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
+       straight under the partition's own pin, about 1.97 um apart
+     - x = 8.988 to 72.252 (channel 0), 152.412 to 215.676 (1),
+       295.836 to 359.100 (2), 439.260 to 502.524 (3)
+   * - north
+     - ``scan_in[0]`` to ``scan_in[10]``, 0.192 um apart
+     - x = 10.380 to 12.300
+   * - north
+     - ``host_data[0]`` to ``host_data[35]``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``host_data[36]`` to ``host_data[63]``,
+       ``host_chan[0]``, ``host_chan[1]``, ``host_valid``, ``host_ready``,
+       ``host_first``, ``host_last``, ``host_fail``, ``host_lost``, 0.192 um
+       apart
+     - x = 281.676 to 295.884, ``core_clk`` at 288.588
+   * - north
+     - ``scan_out[0]`` to ``scan_out[10]``
+     - x = 564.876 to 566.796
+   * - west
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]``
+       to ``ring_in_data[31]``, 0.192 um apart
+     - y = 65.868 to 72.396
+   * - east
+     - ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[31]``
+     - y = 65.868 to 72.012
+
+Within a channel's 32 bits the chips lie in the equalizer's order. Bits 15:0
+carry the earlier chip of the cycle, with I in bits 7:0 and Q in bits 15:8,
+and bits 31:16 the later one. The channels run from west to east.
+
+The partition's own pins, which the top's wiring and the hierarchical views
+use, lie as follows (``rsd_channel.pins.tcl``, run B). ``eq_data[0]`` to
+``eq_data[31]`` and ``eq_valid`` run along the west half of the south edge
+(x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie on the north edge just
+west of the centre (x = 54.780 to 64.860), ``core_clk`` and ``core_rst_n`` at
+the centre (66.108 and 66.588), and ``dec_*`` along the east half (68.028 to
+130.908). ``scan_in[0]`` to ``scan_in[7]`` enter on the west edge and
+``scan_out[0]`` to ``scan_out[7]`` leave on the east edge at the same
+heights (y = 2.556 to 9.516), so that the top strings each chain through the
+four partitions with straight wires.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Clocks
+   * - ``core_clk``
+     - north edge, x = 288.588 um
+     - 1136 ps (880 MHz) in ``func``, 10 ns in ``shift``
+     - the partitions, the top's data path and host port, the core side of
+       the crossings, scan chains 0 to 9
+   * - ``ring_clk``
+     - west edge, y = 65.868 um
+     - 10 ns in both modes
+     - the ring node and its port registers at the west and east ends, the
+       ring side of the crossings, scan chain 10
+
+The two clocks are asynchronous. Every path between them ends on a
+two-stage synchronizer or on held data that a synchronized toggle qualifies,
+and is constrained by a maximum delay of the shorter period (1136 ps in
+``func``, 10 ns in ``shift``) without clock latency and without a hold check.
+
+The constraints (``constraints/rsd_top.sdc``, ``constraints/rsd_channel.sdc``)
+and the sign-off limits (``signoff/*.limits.toml``) assume the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - clock uncertainty, both clocks
+     - setup 34 ps, hold 8 ps
+   * - on-chip variation, cells and nets
+     - 0.95 early, 1.05 late
+   * - on-chip variation, memories (typical view only)
+     - 0.90 early, 1.10 late
+   * - setup corner
+     - SS, 0.63 V, 100 C
+   * - hold corners
+     - SS, and FF at 0.77 V, 0 C
+   * - power and IR drop corner
+     - TT, 0.70 V, 25 C
+   * - parasitics
+     - one set of RC rules for the slow and the fast corner, so the top's
+       slow and fast SPEF are one extraction
+
+Top clock structure
+~~~~~~~~~~~~~~~~~~~
+
+``flow/top_cts.tcl`` builds the top's trees and ``flow/top_clock.tcl``
+measures them. The tree builder (``clock_tree_synthesis``) uses
+``BUFx12_ASAP7_75t_L`` alone, as root and as tree buffer, with sink
+clustering and balanced levels. The four partition clock pins, the output
+banks and the clock gates hang on its macro tree, and the few ungated top
+registers on its register tree. Clock wires are estimated as M5 and routed
+on M4 to M7. Clock wires longer than 50 um are then buffered
+(``repair_clock_nets -max_wire_length 50``), because the gated branches
+otherwise reached registers up to 120 um away with too much slew.
+
+The partitions are then balanced to the top. Each partition's registers
+must be clocked from 45 ps before to 0 ps after the mean arrival at the
+top's own registers and banks (specification, section Clocks and test). The
+script adds a ``BUFx12_ASAP7_75t_L`` in front of a partition's clock pin, at
+the south edge of the band, one a round for up to six rounds, until its
+registers lie within 12 ps of the top's mean at SS. A buffer that leaves the
+partition's registers less than 2 ps before the top's mean at FF is taken
+out again, because the ``eq_*`` nets run from the pins straight to the
+partitions and cannot take a hold buffer. The partition's register latency
+comes from ``build/abstract/rsd_channel_<corner>.latency_ps``. In run B the
+balance kept two delay buffers on ``u_channel1`` and one each on
+``u_channel2`` and ``u_channel3`` (``build/logs/cts-top.log``,
+``build/rsd_top/final.def``).
+
+Insertion delays
+~~~~~~~~~~~~~~~~
+
+The timing models are written from the routed and extracted databases with
+a source latency of 0 and without port drivers. Their clock tree paths
+therefore run from the clock pin. The sign-off figures include a
+``BUFx2_ASAP7_75t_L`` driving the clock port.
+
+Partition, run B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - TT
+     - File
+   * - mean clock arrival at the partition's registers
+     - 208.5
+     - 125.7
+     - 155.6
+     - ``build/abstract/rsd_channel_<corner>.latency_ps``
+   * - model clock tree path, rising edge, min to max
+     - 189.7 to 238.5
+     - 114.1 to 147.2
+     - 141.4 to 180.1
+     - ``build/handoff/rsd_channel/rsd_channel_<corner>.lib``
+   * - mean clock arrival at the registers, port driven by a BUFx2
+     - 231.9
+     - 136.3
+     - 170.7
+     - ``build/signoff/rsd_channel/report.json``
+
+The middle of the model's range lies 5.56 ps after the measured register
+mean at SS and 4.85 ps at FF (``build/checks/run/targets.log``), against the
+specification's 5 ps either way. The top is balanced to the measured mean,
+not to the model.
+
+Top, run B. These figures belong to the clock tree that
+``flow/top_cts.tcl`` built in run B and are replaced from each new routed
+top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - SS
+     - FF
+     - TT
+     - File
+   * - ``core_clk`` model clock tree path, rising edge, min to max
+     - 378.7 to 560.2
+     - 231.8 to 344.3
+     - 285.2 to 422.2
+     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
+   * - ``ring_clk`` model clock tree path, rising edge, min to max
+     - 328.0 to 376.5
+     - 198.1 to 224.2
+     - 245.1 to 279.6
+     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
+   * - ``core_clk`` mean arrival at the top's registers and banks, port
+       driven by a BUFx2
+     - 486.7
+     - 290.1
+     - 361.2
+     - ``build/signoff/rsd_top/report.json``
+   * - ``core_clk`` arrival range at the top's 1,679 registers and banks
+     - 415.1 to 584.1
+     - 248.4 to 353.9
+     -
+     - ``build/rsd_top/reports/7_final.balance.txt``
+   * - partitions' register mean less the top's mean
+     - -23.0 to -13.7
+     - -12.0 to -6.5
+     -
+     - ``build/rsd_top/reports/7_final.balance.txt``
+   * - ``ring_clk`` mean arrival at the ring registers, port driven by a
+       BUFx2
+     - 377.9
+     - 222.4
+     - 278.9
+     - ``build/signoff/rsd_top/report.json``
+
+Sign-off in run B measured 52.1 ps of clock slew at TT and 42.3 ps of skew
+between port registers at the top, and 19.8 ps and 23.0 ps in the partition
+(``report.json``).
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the level's own
+registers of that clock (``at_mean_arrival``, from the SDC procedures that
+the installed ``signoff`` command provides). An outside register is
+therefore taken to be clocked at the same time as the block's average
+register. The written SDC expresses this
+with ``-reference_pin`` on the register clock pin nearest that mean, which
+was ``g_lane[1].u_word_assembler.assembled[0]_reg/CLK`` for ``core_clk`` and
+``u_ring_node.node_data[17]_reg/CLK`` for ``ring_clk`` at the top, and
+``rs_first_reg/CLK`` in the partition (``build/handoff/*/*.sdc``, run B).
+Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
+
+Top (``constraints/rsd_top.sdc``, with the mode files ``rsd_top_func.sdc``
+and ``rsd_top_shift.sdc``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - ``func``, max / min (ps)
+     - ``shift``, max / min (ps)
+   * - ``eq_valid``, ``eq_data`` in
+     - ``core_clk``
+     - 455 / 0
+     - 455 / 0
+   * - ``host_ready`` in
+     - ``core_clk``
+     - 570 / 0
+     - 570 / 0
+   * - ``host_valid``, ``host_data``, ``host_chan``, ``host_first``,
+       ``host_last``, ``host_fail``, ``host_lost`` out
+     - ``core_clk``
+     - 570 / 0
+     - 570 / 0
+   * - ``ring_in_*`` in
+     - ``ring_clk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``ring_out_*`` out
+     - ``ring_clk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``scan_in[0]`` to ``scan_in[9]`` in
+     - ``core_clk``
+     - 568 / 0
+     - 5,000 / 0
+   * - ``scan_out[0]`` to ``scan_out[9]`` out
+     - ``core_clk``
+     - 682 / 0
+     - 6,000 / 0
+   * - ``scan_in[10]`` in
+     - ``ring_clk``
+     - 5,000 / 0
+     - 5,000 / 0
+   * - ``scan_out[10]`` out
+     - ``ring_clk``
+     - 6,000 / 0
+     - 6,000 / 0
+   * - ``scan_en`` in
+     -
+     - held at 0
+     - held at 1
+   * - ``core_rst_n`` in
+     -
+     - maximum delay 1,136, no hold check
+     - maximum delay 10,000, no hold check
+   * - ``ring_rst_n`` in
+     -
+     - maximum delay 10,000, no hold check
+     - maximum delay 10,000, no hold check
+
+The flow's own runs leave ``scan_en`` free so that the scan paths and clock
+gates are repaired for hold. With the functional period they give it a
+whole cycle (input delay 0 ps). The timing views are written that way too.
+
+Partition (``constraints/rsd_channel.sdc``). These budgets lie inside the
+top and matter to integration only through the hierarchical views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - ``func``, max / min (ps)
+     - ``shift``, max / min (ps)
+   * - ``eq_valid``, ``eq_data`` in
+     - 500 / -25
+     - 500 / -25
+   * - ``cfg_*``, ``core_rst_n`` in
+     - 568 / 0
+     - 5,000 / 0
+   * - ``dec_*`` out
+     - 682 / 0
+     - 6,000 / 0
+   * - ``scan_en`` in
+     - held at 0
+     - held at 1
+   * - ``scan_in*`` in
+     - 568 / -25
+     - 5,000 / -25
+   * - ``scan_out*`` out
+     - 682 / 0
+     - 6,000 / 0
+
+The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of
+hold inside the partition, because those nets reach the partition from the
+top's pins or from the neighbouring partition with no row for a hold buffer,
+and the top's derate slows the capturing clock against the top's reference.
+The partition's ``eq_*`` budget of 500 ps is the top's 455 ps plus the short
+route from the top's pin. The derivation of the budgets is in the
+specification, section Timing budgets.
+
+The top's timing models give the budgets at the pins, counted from the clock
+pin. A negative setup means that the data may arrive after the clock edge at
+the pin. Run B, ``build/handoff/rsd_top/rsd_top_<corner>.lib``, written in
+``func`` with ``scan_en`` free, ranges over the bits and both edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Arc
+     - SS (ps)
+     - FF (ps)
+   * - ``eq_data``
+     - setup / hold to ``core_clk``
+     - -275.9 to -233.9 / 277.5 to 310.4
+     - -183.1 to -166.1 / 185.7 to 209.4
+   * - ``eq_valid``
+     - setup / hold to ``core_clk``
+     - -267.2 to -250.9 / 291.4 to 301.3
+     - -176.0 to -169.1 / 187.2 to 200.7
+   * - ``host_ready``
+     - setup / hold to ``core_clk``
+     - -216.4 to -196.4 / 355.1 to 356.3
+     - -139.7 to -135.8 / 226.9 to 227.1
+   * - ``host_*`` outputs
+     - ``core_clk`` to output
+     - 589.5 to 842.5
+     - 345.0 to 460.3
+   * - ``ring_in_*``
+     - setup / hold to ``ring_clk``
+     - -164.5 to -65.8 / 96.2 to 202.2
+     - -94.2 to -31.1 / 52.4 to 115.7
+   * - ``ring_out_*``
+     - ``ring_clk`` to output
+     - 637.8 to 942.4
+     - 372.8 to 510.4
+   * - ``scan_in[0]`` to ``scan_in[9]``
+     - setup / hold to ``core_clk``
+     - -330.5 to -236.0 / 281.1 to 375.9
+     - -213.3 to -156.4 / 178.4 to 240.2
+   * - ``scan_in[10]``
+     - setup / hold to ``ring_clk``
+     - -141.8 to -141.5 / 171.8 to 188.1
+     - -77.0 to -70.1 / 93.5 to 99.1
+   * - ``scan_out[0]`` to ``scan_out[9]``
+     - ``core_clk`` to output
+     - 545.4 to 904.0
+     - 317.4 to 507.0
+   * - ``scan_out[10]``
+     - ``ring_clk`` to output
+     - 634.1 to 865.8
+     - 366.2 to 471.5
+   * - ``scan_en``
+     - setup / hold to ``core_clk``
+     - 219.6 to 225.8 / 389.6 to 406.4
+     - 118.2 to 140.3 / 240.2 to 250.5
+   * - ``scan_en``
+     - setup / hold to ``ring_clk``
+     - 67.3 to 84.2 / 269.8 to 292.1
+     - 17.2 to 25.5 / 162.6 to 171.7
+   * - ``core_rst_n``
+     - setup to ``core_clk``
+     - -420.2 to -416.8
+     - -260.5 to -257.5
+   * - ``ring_rst_n``
+     - setup to ``ring_clk``
+     - -191.8 to -181.4
+     - -105.3 to -103.1
+
+Paths that start or end at a memory are estimates in every figure above,
+because the memories have a typical view alone.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each
+reaches only its own domain's two-stage synchronizer, which is followed by a
+register that drives every reset of the domain. Both are constrained by a
+maximum delay of one period of their clock, without a hold check.
+
+* A reset pulse must last at least three cycles of its own clock, with that
+  clock running.
+* At power-up both resets must be asserted together, with both clocks
+  running, and each must be held until the other domain's reset has acted,
+  three cycles of that domain's clock. With ``ring_clk`` at 10 ns,
+  ``core_rst_n`` is therefore held for at least 30 ns.
+* Counted from the first edge E at which a reset is sampled high, the top's
+  core logic runs from edge E + 3, the partitions from E + 4 and the ring
+  logic from E + 3 of ``ring_clk``.
+* After a core reset ``cfg_valid`` rises with the first configuration
+  transfer, at most 128 core cycles after the partitions leave reset, and
+  every packet that starts before it is dropped whole. The equalizer's first
+  packet after a core reset should start later than that.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``core_rst_n`` alone
+     - The channels, descramblers, output banks, counters and host port are
+       cleared and packets in flight are lost. ``host_valid`` is low and the
+       host outputs are zero from edge A + 3, where A is the first edge at
+       which the reset is sampled low. The ring keeps its mode and seed
+       registers, and counter reads return the last snapshot until a new one
+       lands.
+   * - ``ring_rst_n`` alone
+     - Mode and seed return to their reset values and the counter snapshot
+       to zero, and ``ring_out_valid`` is low from edge A + 3. Decoding and
+       the host stream go on, and packets that start within 128 core cycles
+       may take either setting.
+
+No port accepts a transfer while the logic behind it is in reset. The
+interface manual, section Resets, gives each port cycle by cycle.
+
+Scan
+----
+
+Scan is mux-D with ``SDFH`` flip-flops, full scan in both domains. Every
+chain stays within one clock domain, so there are no lockup latches, and no
+chain ends on a synchronizer's first stage. The clock gates take
+``scan_en`` as their test enable and are open while it is high.
+``flow/scan_stitch.tcl`` stitches the chains by location during placement.
+Each partition has eight chains from its west edge to its east edge, and the
+top strings chain c through ``u_channel0`` to ``u_channel3`` in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops (run B)
+     - Path
+   * - 0, 2, 5
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - ``core_clk``
+     - 1,168
+     - partition chain c, 292 flip-flops in each of the four partitions
+   * - 1, 3, 4, 6, 7
+     - ``scan_in[c]`` to ``scan_out[c]``
+     - ``core_clk``
+     - 1,172
+     - partition chain c, 293 flip-flops in each of the four partitions
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``core_clk``
+     - 837
+     - top core registers
+   * - 9
+     - ``scan_in[9]`` to ``scan_out[9]``
+     - ``core_clk``
+     - 838
+     - top core registers
+   * - 10
+     - ``scan_in[10]`` to ``scan_out[10]``
+     - ``ring_clk``
+     - 389
+     - ring registers and the ring side of the crossings
+
+The lengths come from ``build/rsd_top/reports/scan_chains.txt`` and
+``build/rsd_channel/reports/scan_chains.txt``, which name every flip-flop in
+chain order. The scan flip-flop has an inverting output, so chains 8 and 10,
+of odd length, return the complement of the pattern shifted in.
+
+Shifting runs at 10 ns on both clocks with ``scan_en`` high. ``scan_en`` is a
+static input in both sign-off modes and may change only while the clocks run
+at the shift period. Its setup and hold at the pins are in the table of
+Port budgets.
+
+In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
+the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
+period behind ``core_clk``, and every chain passed
+(``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
+``scan_en`` high throughout, so capture was not simulated. Sign-off timed
+``shift`` mode at +3,679.3 ps of setup at SS at the top and +3,759.2 ps in
+the partition. No test patterns or fault coverage have been produced.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
+TT and 0.77 V at FF. Run B built the grids below from ``flow/top_pdn.tcl``
+and ``flow/channel_pdn.tcl`` of ``423708a``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - ``rsd_top``, run B
+     - ``rsd_channel``, run B
+   * - M1, M2
+     - rails on the band's rows, 0.018 um
+     - rails on every row, 0.018 um
+   * - M5
+     - 0.12 um straps every 5.4 um, and every 2.7 um over the banks
+     - 0.12 um straps every 2.7 um, also over the memories
+   * - M6
+     - 0.288 um straps every 5.4 um
+     - 0.16 um straps every 2.7 um, east to west, which are the partition's
+       supply pins
+   * - M7
+     - 0.544 um straps every 10.8 um, north to south over the whole die,
+       which join the partitions' M6 pins to M8
+     -
+   * - M8
+     - 1.6 um straps every 10.8 um
+     -
+   * - M9
+     - 1.6 um straps every 21.6 um, north to south over the full height,
+       which are the top's supply pins
+     -
+
+The pitch is that of one net's straps. In run B's abstract
+(``build/handoff/rsd_top/rsd_top.lef``) the top has 27 ``VDD`` and 27 ``VSS``
+straps on M9, with ``VDD`` from x = 7.328 um to 568.928 um and each ``VSS``
+strap 2.4 um west of a ``VDD`` strap. The partition has 23 M6 pin shapes on
+each net (``build/signoff/rsd_channel/report.json``).
+
+The requirements allow 3% of static IR drop on each rail. The
+specification gives the partition 1.0% and the top 2.0%, because their drops
+add and the top carries every partition's current. The two shares use the
+whole 3%, so nothing is left for the chip. Sign-off measures each level from
+ideal supplies on its own pins, the top's M9 straps, so the chip must bring
+the nominal voltage to those straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run B, TT, workload (estimate)
+     - ``VDD``
+     - ``VSS``
+     - File
+   * - partition static IR drop, limit 1.0%
+     - 0.46% (3.24 mV)
+     - 0.46% (3.23 mV)
+     - ``build/signoff/rsd_channel/ir/*.log``
+   * - top static IR drop, limit 2.0%
+     - 2.22% (15.5 mV), open
+     - 2.17% (15.2 mV), open
+     - ``build/signoff/rsd_top/ir/*.log``
+   * - sum of the two levels, limit 3%
+     - 2.68%
+     - 2.63%
+     -
+
+The power behind these figures comes from the bench's ``workload`` run
+(11,856 ns) at TT with every SRAM macro counted at its Liberty power plus the
+specification's 5 mW. In run B a partition draws 26.9 mW, 22.5 mW of it in
+its three memories, and the whole top 139.5 mW, with each partition counted
+at its own 26.9 mW (``build/signoff/*/report.json``). At 0.70 V that is
+about 38 mA a partition and 199 mA for the block. The SS and FF power were
+not run, so no current is given for those corners. These figures are
+estimates, because the memories have a typical view alone and the activity
+comes from a simulation without cell delays, which leaves out glitch power.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run B result
+     - File
+   * - ``signoff run signoff/rsd_channel.toml``
+     - SIGNOFF PASS, 28 passed; not applicable: lock, frozen, antenna,
+       rebuilt, levels, faults. Setup +107.4 ps (SS), hold +8.8 ps (FF).
+     - ``build/signoff/rsd_channel/report.json``
+   * - ``signoff run signoff/rsd_top.toml``
+     - SIGNOFF FAIL, 25 passed; failed: ir, slack, electrical, record. Setup
+       +164.3 ps (SS), hold -6.1 ps (FF).
+     - ``build/signoff/rsd_top/report.json``
+   * - ``tests/run_checks.sh``
+     - 13 passed, 2 failed (flat timing and the targets check), every bad
+       input failing as it should
+     - ``build/checks/run/``
+   * - flat timing, the four partitions linked under the top
+     - setup +107.4 ps (``func``, SS). Hold across the partition boundary
+       +27.4 ps (SS) and +8.5 ps (FF), and -10.9 ps at FF on one endpoint
+       inside the top.
+     - ``build/flat/*.txt``
+   * - scan shift through every chain
+     - pass at both levels
+     - ``build/scan/*/shift.log``
+   * - ``make handoff``
+     - the views of both levels written
+     - ``build/handoff/``
+
+Sign-off left these out or judged them in part:
+
+* Power and IR drop were analysed at TT alone.
+* The DRC deck ran on 36 of the partition's 98 windows and 116 of the top's
+  580, as ``signoff`` samples them.
+* LVS traced the metal and vias of the GDS to the cells' pins, because the
+  kit has no LVS deck, and no device was extracted. The memories are black
+  boxes taken as their LEF pins in DRC and LVS.
+* Equivalence compared the netlists with ``scan_en`` at 0 and did not compare
+  ``scan_out``.
+* The kit has no antenna rules.
+* The crossing check is structural and did not search ``shift`` mode.
+* ``lock`` was not applicable in the clean clone.
+* Nothing was timed at chip level, and no test patterns were generated.
+
+Estimates: every power, current and IR figure, and the timing of every path
+that starts or ends at a memory, rest on the memories' typical-only view.
+The memories are derated by 10% for timing and counted at 5 mW each for
+power.
+
+Known limits
+------------
+
+Each open item stands in ``signoff/pending`` with its figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure, run B
+     - Effect on integration
+   * - top static IR drop
+     - 2.22% on ``VDD`` at ``u_channel1`` and 2.17% on ``VSS`` at
+       ``u_channel0``, against 2.0% (estimate)
+     - the block's two levels still fit the 3% together, 2.68% on ``VDD``,
+       but the top's grid over the partitions needs denser or wider straps
+   * - unbuffered ports
+     - 148 ports (``eq_*``, ``eq_valid`` and the partitions' scan entries)
+       run straight into partition pins, because no row lies between the
+       south edge and the partitions
+     - the chip's drivers see the partition's pin and wire directly, and
+       those nets carry no hold buffer at the top
+   * - hold at the top
+     - -6.1 ps at FF in both modes from ``scan_in[8]`` to
+       ``g_lane[0].u_descrambler.port_data[0]_reg/SI``. The flow's own
+       constraints read +1.6 ps on the same layout.
+     - the scan input driver must hold ``scan_in[8]`` at least 6.1 ps longer
+       than the budget's minimum delay of 0 ps
+   * - flat timing
+     - hold -10.9 ps at FF in ``func`` on one endpoint inside the top, not
+       across a partition boundary
+     - Not known. The report names only the paths across the boundary, so
+       the endpoint was not read.
+   * - partition timing model
+     - the model's insertion delay lies 5.56 ps after the mean arrival at
+       the routed registers at SS, against 5 ps
+     - a chip that times the partition by its model sees its clock 5.56 ps
+       late at SS
+   * - record
+     - the top has no row in ``runs/signoff.csv``
+     - none
+
+The top is routed to GDS and its hand-off views are complete, but it is not
+signed off.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from a checkout with the installed tools and the ASAP7
+platform at ``$FLOW_HOME/platforms/asap7``. The README lists the tools.
+Each make stage is redone when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make -k signoff``
+     - both levels from the RTL to GDS, ECO stages included, ``signoff run``
+       on both levels and then ``tests/run_checks.sh``, in some hours
+   * - ``make handoff``
+     - every hand-off view in ``build/handoff/``, building whatever is
+       missing first
+   * - ``make gds-channel``, ``make views-channel``
+     - the routed partition's GDS, then its abstract LEF, its Liberty models
+       at SS, FF and TT and its register latency files in ``build/abstract/``
+   * - ``make gds-top``
+     - the top to GDS, with the partition streamed in as its routed GDS
+   * - ``make place-channel``, ``make route-top`` and the other stage targets
+     - the flow up to that stage
+   * - ``tests/run_checks.sh``
+     - the project's own checks, including the scan shift and flat timing
+   * - ``make pictures``
+     - the layout pictures in ``runs/``
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``build/handoff/rsd_channel/``
+     - Contents
+   * - ``rsd_channel.gds``
+     - routed partition
+   * - ``rsd_channel.lef``
+     - abstract of the routed partition
+   * - ``rsd_channel_ss.lib``, ``_ff.lib``, ``_tt.lib``
+     - timing models, the ones the top was built on
+   * - ``rsd_channel.v``
+     - routed netlist without taps and fill
+   * - ``rsd_channel.spef``
+     - extracted parasitics, one file for every corner
+   * - ``rsd_channel.sdc``
+     - constraints as the flow wrote them
+   * - ``rsd_channel.pins.tcl``
+     - pin order
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``build/handoff/rsd_top/``
+     - Contents
+   * - ``rsd_top.gds``
+     - routed top with the four partitions
+   * - ``rsd_top.lef``
+     - abstract
+   * - ``rsd_top_ss.lib``, ``_ff.lib``, ``_tt.lib``
+     - timing models, one corner a session, the TT model on the slow SPEF
+   * - ``rsd_top.v``
+     - netlist without taps and fill, with the partitions as instances of
+       ``rsd_channel``
+   * - ``rsd_top_ss.spef``, ``rsd_top_ff.spef``
+     - extracted parasitics, one extraction written twice
+   * - ``rsd_top.sdc``
+     - constraints as the flow wrote them
+   * - ``rsd_top.pins.tcl``
+     - pin order

@@ -140,7 +140,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`), interface manual, review table |
+| `doc/` | specification (`plan.rst`), interface manual, integration notes (`integration.rst`), review table |
 | `rtl/` | SystemVerilog: `common/` wrappers, `channel/` the partition, `top/` the top, `models/` macro models |
 | `sim/prechange/` | the withdrawn 256x64 form of each logical memory, for simulation only |
 | `tb/`, `tests/` | benches, generated cases, check scripts |
