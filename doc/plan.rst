@@ -287,6 +287,29 @@ wrapped into half a turn either way. A residual frequency offset is
 therefore tracked as long as the phase moves less than half a turn per block.
 A residual phase of zero leaves every chip unchanged once j^k is removed.
 
+The arithmetic is fixed to the bit, and the reference model repeats it:
+
+1. G is summed exactly in integers. Its angle is found by CORDIC vectoring in
+   units of 2 pi / 16384. A G with a negative real part is negated and the
+   angle z starts at 8192, otherwise at 0. Iteration i = 0 to 11 takes
+   x - (y >> i), y + (x >> i) and z - s_i when y is negative, and
+   x + (y >> i), y - (x >> i) and z + s_i otherwise, with arithmetic shifts
+   and s = (2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1). The guard
+   angle is ((z + 8) mod 16384) >> 4.
+2. delta_b is the difference of the two guard angles modulo 1024, taken as a
+   signed number from -512 to 511.
+3. Chip k is turned back by
+   a = (floor((512 theta_b + 256 + delta_b (k - 32)) / 512) + 256 k) mod 1024,
+   which removes j^k as well.
+4. The chip (I, Q) is multiplied by (-j)^(a >> 8), exactly, and then by
+   C - jS, where r = a mod 256, S = T(r), C = T(256 - r) and
+   T(n) = round(128 sin(2 pi n / 1024)) for n = 0 to 256. No entry of T lies
+   within 0.003 of a rounding tie.
+5. The soft bits are floor((I C + Q S) / 512) for the real part and
+   floor((Q C - I S) / 512) for the imaginary part, saturated to -32 to 31.
+
+No step overflows before the saturation.
+
 Block buffer
 ~~~~~~~~~~~~
 

@@ -8,7 +8,6 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import receiver
 import rs
 import transmitter
-from receiver import Ambiguous
 from transmitter import MODE_NAMES, blocks_needed, code_length
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
@@ -76,30 +75,34 @@ def pattern_amplitudes(kind, n, rng, nominal):
     return {positions[0]: weak, positions[1]: -medium}
 
 
-def leaves_error(byte, amplitudes, mode, nominal):
-    """Whether the inner decoder leaves the byte wrong, taken at nominal soft values."""
+def nominal_byte(byte, amplitudes, mode, nominal):
+    """The byte that the inner decoder gives at nominal soft values."""
     bits = transmitter.inner_encode(byte, mode)
     soft = [receiver.soft_value((1 - 2 * bit) * nominal * amplitudes.get(i, 1.0)) for i, bit in enumerate(bits)]
     decoded, _ = receiver.inner_decode(soft, mode)
-    return decoded != bits[:8]
+    return sum(bit << i for i, bit in enumerate(decoded))
 
 
 def inner_patterns(mode, code_bytes, counts, budgets, rng, gain):
-    """Soft-decision patterns on inner codewords of each codeword, within its budget of byte errors."""
+    """Soft-decision patterns on inner codewords of each codeword, within its budget of byte errors.
+    Also gives the bytes as the patterns are meant to leave them."""
     n = code_length(mode)
     nominal = transmitter.AMPLITUDE * gain / math.sqrt(transmitter.modulation_bits(mode))
     amplitudes = {}
+    planned = bytearray(code_bytes)
     for index, (count, budget) in enumerate(zip(counts, budgets)):
         for byte in rng.sample(range(rs.N), count):
             position = index * rs.N + byte
             pattern = pattern_amplitudes(rng.choice(PATTERNS + ["weak"] * 3), n, rng, nominal)
-            if leaves_error(code_bytes[position], pattern, mode, nominal):
+            decoded = nominal_byte(code_bytes[position], pattern, mode, nominal)
+            if decoded != code_bytes[position]:
                 if budget == 0:
                     continue
                 budget -= 1
+            planned[position] = decoded
             for bit, amplitude in pattern.items():
                 amplitudes[position * n + bit] = amplitude
-    return amplitudes
+    return amplitudes, bytes(planned)
 
 
 def damage(word, count, rng, kind=None):
@@ -213,9 +216,11 @@ class Case:
 
     def build_packet(self, chan, ncodewords, errors=None, patterns=None, kinds=None, form="normal",
                      extra_blocks=0, tail_cycles=0, label="", gain=1.0, phase=None, slope=None, noise=0.8,
-                     guard_weights=None, shaping=None, margin=receiver.MARGIN):
+                     guard_weights=None, shaping=None, chip_map=None):
         """Builds a packet in the channel's current mode; errors and patterns per codeword. shaping
-        gives further amplitudes by code bit, and slope is in turns per block."""
+        gives further amplitudes by code bit, chip_map rewrites the chips, and slope is in turns per
+        block. A channel draw is taken again when noise or phase moves a decoded byte away from the
+        plan, so that each codeword keeps its count and kind of errors."""
         mode, seed = self.mode[chan], self.seed[chan]
         rng = self.rng
         payload = bytes(rng.randrange(256) for _ in range(rs.K * ncodewords))
@@ -233,7 +238,7 @@ class Case:
             start_phase = rng.uniform(0, 2 * math.pi) if phase is None else phase
             turns = rng.choice([-1, 1]) * rng.uniform(0.02, 0.2) if slope is None else slope
             channel = transmitter.Channel(start_phase, turns, noise, rng, gain)
-            amplitudes = inner_patterns(mode, code_bytes, patterns, budgets, rng, gain)
+            amplitudes, planned = inner_patterns(mode, code_bytes, patterns, budgets, rng, gain)
             if shaping:
                 amplitudes.update(shaping(mode, code_bytes, blocks, rng))
             chip_count = None
@@ -243,14 +248,15 @@ class Case:
                 chip_count = 2 * tail_cycles
             chips, coded = transmitter.packet_chips(code_bytes, mode, channel, rng, blocks, amplitudes, chip_count,
                                                     guard_weights)
-            try:
-                delivered = receiver.partition(chips, mode, seed, margin)
-            except Ambiguous:
-                self.redraws += 1
-                continue
-            break
+            if chip_map:
+                chips = chip_map(chips, mode)
+            delivered = receiver.partition(chips, mode, seed)
+            if all(codeword.received == planned[index * rs.N:(index + 1) * rs.N]
+                   for index, codeword in enumerate(delivered[:ncodewords])):
+                break
+            self.redraws += 1
         else:
-            raise RuntimeError("no unambiguous channel draw")
+            raise RuntimeError("no channel draw decodes as planned")
         words = transmitter.cycle_words(chips)
         packet = Packet(len(self.packets), chan, mode, seed, words, delivered, label)
         if form == "normal" and extra_blocks == 0 and ncodewords:
@@ -561,6 +567,78 @@ def weakest_parity(mode, code_bytes, blocks, rng, per_codeword=12):
     return amplitudes
 
 
+# table errors that one threshold chip shows, in pairs that a single wrong
+# entry cannot cancel: a larger sine or a smaller cosine, and the reverse
+TABLE_ERRORS = [((0, 1), (-1, 0)), ((0, -1), (1, 0))]
+_threshold_table = {}
+
+
+def turned_range(quarter):
+    """Ranges of i and q once an 8-bit chip is turned by (-j)^quarter."""
+    low = range(-128, 128)
+    high = range(-127, 129)
+    return [(low, low), (low, high), (high, high), (high, low)][quarter]
+
+
+def threshold_candidates(residue, quarter):
+    """Turned chips (i, q) whose real or imaginary part derotates to a sign threshold at this
+    residual angle, so that an entry one step off in the sine or cosine table inverts a bit.
+    Keyed by the two bits and the index of the pair of table errors that the chip shows."""
+    if (residue, quarter) in _threshold_table:
+        return _threshold_table[(residue, quarter)]
+    cosine = receiver.QUARTER_SINE[256 - residue]
+    sine = receiver.QUARTER_SINE[residue]
+    i_range, q_range = turned_range(quarter)
+    found = {}
+    for i in i_range:
+        if sine:
+            centres = {-(i * cosine) // sine, i * sine // cosine}
+            candidates = {q for c in centres for q in (c - 1, c, c + 1) if q in q_range}
+        else:
+            candidates = q_range if i == 0 else [0]
+        for q in candidates:
+            bits = (i * cosine + q * sine < 0, q * cosine - i * sine < 0)
+            for index, errors in enumerate(TABLE_ERRORS):
+                shown = 0
+                for cosine_step, sine_step in errors:
+                    c = cosine + cosine_step
+                    s = sine + sine_step
+                    shown += (i * c + q * s < 0, q * c - i * s < 0) != bits
+                key = (bits, index)
+                score = (shown, min(abs(i), abs(q)))
+                if key not in found or score > found[key][0]:
+                    found[key] = (score, (i, q))
+    _threshold_table[(residue, quarter)] = {key: chip for key, (score, chip) in found.items()}
+    return _threshold_table[(residue, quarter)]
+
+
+def threshold_chips(chips, mode):
+    """Replaces every data chip by one whose decisions are the same and sit on a sign threshold
+    of the exact derotation, taking the two pairs of table errors in turn at each residual angle
+    and table (early or late chip)."""
+    if transmitter.modulation_bits(mode) != 2:
+        raise ValueError("threshold chips need pi/2-QPSK")
+    chips = list(chips)
+    blocks = (len(chips) - transmitter.GUARD_CHIPS) // transmitter.BLOCK_CHIPS
+    angles = [receiver.guard_angle(chips, g * transmitter.BLOCK_CHIPS) for g in range(blocks + 1)]
+    uses = {}
+    for b in range(blocks):
+        delta = receiver.wrap(angles[b + 1] - angles[b])
+        for k in transmitter.DATA_CHIP_INDEX:
+            position = b * transmitter.BLOCK_CHIPS + k
+            angle = receiver.chip_angle(angles[b], delta, k)
+            real, imag = receiver.derotate(chips[position], angle)
+            residue = angle & 255
+            quarter = angle >> 8
+            turn = uses.get((residue, k % 2), 0)
+            uses[(residue, k % 2)] = turn + 1
+            # at a residual angle of zero no chip with both bits set sits on a threshold
+            chosen = threshold_candidates(residue, quarter).get(((real < 0, imag < 0), turn % 2))
+            if chosen:
+                chips[position] = receiver.quarter_turn(*chosen, (4 - quarter) % 4)
+    return chips
+
+
 def strong_packet(case, chan):
     errors, _ = error_plan(case.rng, 1)
     return case.packet(chan, 1, errors=errors, patterns=[0], gain=3.0, phase=math.pi / 4, slope=0,
@@ -568,10 +646,19 @@ def strong_packet(case, chan):
 
 
 def exact_packet(case, chan):
-    # no residual phase, slope or noise, so the derotation is exact and the
-    # soft values are checked with no margin
-    return case.packet(chan, 1, phase=0, slope=0, noise=0, shaping=weakest_parity, margin=0,
+    # no residual phase, slope or noise, so that the planned soft values are
+    # the received ones
+    return case.packet(chan, 1, phase=0, slope=0, noise=0, shaping=weakest_parity,
                        label="exact link, parity bits least reliable by one soft step")
+
+
+def threshold_packet(case, chan):
+    # at 180 units a block, ten blocks take each residual angle at least five
+    # times on early and on late chips; at 128 units the angles that fall on
+    # the sub-block guards would come back on them every second block
+    slope = case.rng.choice([-1, 1]) * 180 / receiver.ANGLE_UNITS
+    return case.packet(chan, 4, errors=[0] * 4, patterns=[0] * 4, slope=slope, chip_map=threshold_chips,
+                       label="every data chip on a sign threshold of the derotation")
 
 
 def modes_run(name, seed, plan, failing, blocks, kinds=None):
@@ -663,6 +750,18 @@ def boundaries_run():
     planned_packet(case, 2, 1, guard_weights=GUARD_WEIGHTS, label="guard chips of unequal weight")
     strong_packet(case, 2)
     exact_packet(case, 2)
+
+    # every data chip on a sign threshold of the derotation, over more than a
+    # turn of phase, so that any sine or cosine entry one step off inverts
+    # bits; the counters then show the corrections
+    case.wait_idle()
+    for chan in (1, 2, 3):
+        case.configure(chan, 1, random_seed(case.rng))
+    case.wait_ring()
+    case.wait(CONFIG_SETTLE)
+    for chan in range(4):
+        threshold_packet(case, chan)
+        case.wait(5)
 
     case.wait_host_done()
     case.wait(300)

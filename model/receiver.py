@@ -1,4 +1,3 @@
-import cmath
 import math
 
 import rs
@@ -9,43 +8,74 @@ ANGLE_UNITS = 1024
 WORD_BYTES = 8
 CODEWORD_WORDS = rs.K // WORD_BYTES
 
-# a decision is taken as certain only when it holds with every component moved
-# by this much, which covers the rounding of the angle, table and multiplier
-MARGIN = 3.0
+# vectoring steps in units of 2 pi / 16384
+CORDIC_STEPS = [2048, 1209, 639, 324, 163, 81, 41, 20, 10, 5, 3, 1]
 
-
-class Ambiguous(Exception):
-    pass
+# round(128 sin(2 pi r / 1024)) for r = 0 to 256
+QUARTER_SINE = [round(128 * math.sin(2 * math.pi * r / ANGLE_UNITS)) for r in range(257)]
 
 
 def guard_sum(chips, start):
-    total = 0j
+    """Ga64 correlation of one guard with j^k removed, as integers."""
+    real = 0
+    imag = 0
     for n in range(GUARD_CHIPS):
-        total += complex(*chips[start + n]) * (1j ** (-n % 4)) * GA64[n]
-    return total
+        i, q = chips[start + n]
+        i, q = quarter_turn(i, q, n % 4)
+        real += i * GA64[n]
+        imag += q * GA64[n]
+    return real, imag
 
 
 def guard_angle(chips, start):
-    units = cmath.phase(guard_sum(chips, start)) / (2 * math.pi) * ANGLE_UNITS
-    return round(units) % ANGLE_UNITS
+    real, imag = guard_sum(chips, start)
+    if real < 0:
+        x, y, z = -real, -imag, 8192
+    else:
+        x, y, z = real, imag, 0
+    for step, arctangent in enumerate(CORDIC_STEPS):
+        if y < 0:
+            x, y, z = x - (y >> step), y + (x >> step), z - arctangent
+        else:
+            x, y, z = x + (y >> step), y - (x >> step), z + arctangent
+    return ((z + 8) % 16384) >> 4
 
 
 def wrap(units):
     return (units + ANGLE_UNITS // 2) % ANGLE_UNITS - ANGLE_UNITS // 2
 
 
+def quarter_turn(i, q, quarter):
+    """Multiplies i + jq by (-j)^quarter."""
+    for _ in range(quarter):
+        i, q = q, -i
+    return i, q
+
+
+def saturate(value):
+    return max(-32, min(31, value))
+
+
 def soft_value(component):
-    return max(-32, min(31, math.floor(component) >> 2))
+    """Soft bit of a component given as a real number, for planning test patterns."""
+    return saturate(math.floor(component) >> 2)
 
 
-def soft_range(component, margin):
-    low = soft_value(component - margin)
-    high = soft_value(component + margin)
-    if low >= 0:
-        return low, high
-    if high < 0:
-        return -high, -low
-    return 0, max(-low, high)
+def derotate(chip, angle):
+    """Soft bits of the real and imaginary parts of a chip turned back by angle."""
+    i, q = quarter_turn(chip[0], chip[1], angle >> 8)
+    residual = angle & 255
+    cosine = QUARTER_SINE[256 - residual]
+    sine = QUARTER_SINE[residual]
+    real = (i * cosine + q * sine) >> 9
+    imag = (q * cosine - i * sine) >> 9
+    return saturate(real), saturate(imag)
+
+
+def chip_angle(theta, delta, k):
+    """Phase that chip k of a block is turned back by, j^k included."""
+    phase = (512 * theta + 256 + delta * (k - 32)) >> 9
+    return (phase + 256 * k) % ANGLE_UNITS
 
 
 def least_reliable(soft):
@@ -84,54 +114,36 @@ def inner_decode(soft, mode):
     return hard[:8], m
 
 
-def check_certain(components, m, margin):
-    for c in components:
-        if abs(c) <= margin:
-            raise Ambiguous("bit decision within the margin (%.1f)" % c)
-    if m is not None:
-        ranges = [soft_range(c, margin) for c in components]
-        for i, (low, high) in enumerate(ranges):
-            if i != m and low <= ranges[m][1]:
-                raise Ambiguous("least reliable bit not unique")
-
-
 def demodulate(chips, mode):
-    """Soft components of the code bits, with the block that holds each."""
+    """Soft bits of a packet's whole blocks, with the block that holds each."""
     blocks = max(0, (len(chips) - GUARD_CHIPS) // BLOCK_CHIPS)
     if blocks == 0:
         return 0, [], []
     angles = [guard_angle(chips, g * BLOCK_CHIPS) for g in range(blocks + 1)]
     qpsk = modulation_bits(mode) == 2
-    components = []
+    soft = []
     owners = []
     for b in range(blocks):
-        step = wrap(angles[b + 1] - angles[b])
-        if abs(step) > 400:
-            raise Ambiguous("phase step near half a turn")
+        delta = wrap(angles[b + 1] - angles[b])
         for k in DATA_CHIP_INDEX:
-            units = angles[b] + step * (k - 32) / BLOCK_CHIPS
-            rotation = cmath.exp(-2j * math.pi * units / ANGLE_UNITS) * (1j ** (-k % 4))
-            value = complex(*chips[b * BLOCK_CHIPS + k]) * rotation
-            components.append(value.real)
+            real, imag = derotate(chips[b * BLOCK_CHIPS + k], chip_angle(angles[b], delta, k))
+            soft.append(real)
             owners.append(b)
             if qpsk:
-                components.append(value.imag)
+                soft.append(imag)
                 owners.append(b)
-    return blocks, components, owners
+    return blocks, soft, owners
 
 
-def receive_bytes(chips, mode, margin=MARGIN):
+def receive_bytes(chips, mode):
     """Decoded bytes of a packet's whole codewords and the block of the last code bit of each."""
-    blocks, components, owners = demodulate(chips, mode)
+    blocks, soft, owners = demodulate(chips, mode)
     n = code_length(mode)
-    used = len(components) // n // rs.N * rs.N
+    used = len(soft) // n // rs.N * rs.N
     data = bytearray()
     byte_blocks = []
     for start in range(0, used * n, n):
-        word = components[start:start + n]
-        soft = [soft_value(c) for c in word]
-        bits, m = inner_decode(soft, mode)
-        check_certain(word, m, margin)
+        bits, _ = inner_decode(soft[start:start + n], mode)
         data.append(sum(bit << i for i, bit in enumerate(bits)))
         byte_blocks.append(owners[start + n - 1])
     return blocks, bytes(data), byte_blocks
@@ -154,9 +166,9 @@ class Codeword:
         self.data = corrected[:rs.K]
 
 
-def partition(chips, mode, seed, margin=MARGIN):
+def partition(chips, mode, seed):
     """Codewords that the channel delivers for one packet."""
-    blocks, data, byte_blocks = receive_bytes(chips, mode, margin)
+    blocks, data, byte_blocks = receive_bytes(chips, mode)
     # a malformed packet marks no codeword as its last
     well_formed = len(chips) == blocks * BLOCK_CHIPS + GUARD_CHIPS
     codewords = []
