@@ -63,6 +63,10 @@ proc net_pins {block} {
 }
 
 set before [net_pins $block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 global_route -start_incremental
 # Long nets get a buffer every 100 um: the top's cfg_valid runs 430 um from
 # one inverter at the band's centre to all four partitions and kept 347 ps
@@ -79,39 +83,65 @@ if {$setup < $setup_target} {
 if {[worst_slack -min] < $hold_target} {
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
 }
-detailed_placement
-set after [net_pins $block]
 
-set touched 0
-dict for {name items} $after {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-  incr touched
-}
-puts "eco: $touched nets changed"
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
-
-# The detailed router, given the untouched wires, laid new routes over them
-# (293,382 markers after its first pass at the top) and stopped on a broken
-# net. So every signal wire goes, and the whole design is routed again on
-# its guides.
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+# Only new and resized cells move: the others are locked while the
+# placement is legalized, so that their routes stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# The wires of every net whose pins changed, moved or are new go, and the
+# router lays those nets again beside the kept ones.
+proc destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+set touched {}
+dict for {name items} [net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+  lappend touched [$block findNet $name]
+}
+set signal_nets [lmap net [$block getNets] {
+  expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net}
+}]
+puts "eco: [llength $touched] of [llength $signal_nets] nets changed"
+destroy_wires $touched
+global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
 
 set_thread_count [dict get {rsd_channel 4 rsd_top 8} $level]
 set drc_report $reports/6_3_eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-puts "eco: $violations violations left by the router"
-if {$violations} {
-  error "eco: $violations violations in $drc_report"
+proc route {} {
+  set start [clock seconds]
+  set failed [catch {detailed_route -output_drc $::drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set violations [expr {$failed ? -1 : [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $::drc_report]]]}]
+  puts [format "eco: detailed route in %d s, %s" [expr {[clock seconds] - $start}] \
+    [expr {$failed ? "stopped: $message" : "$violations violations left"}]]
+  return [expr {!$failed && !$violations && [design_is_routed]}]
 }
-if {![design_is_routed -verbose]} {
-  error "eco: some nets are not routed"
+
+# Where the router stops on the kept wires, as on a pin left without
+# access (DRT-1231), every signal wire goes and the whole design is routed
+# again on its guides.
+if {![route]} {
+  puts "eco: the incremental route failed, so every net is routed again"
+  destroy_wires $signal_nets
+  if {![route]} {
+    error "eco: the full route failed, see $drc_report"
+  }
 }
 check_placement -verbose
 global_connect

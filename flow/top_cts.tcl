@@ -57,7 +57,7 @@ report_balance $balance "after the tree builder"
 # The partition keeps 25 ps of hold on those inputs for the clock's
 # derate at the top.
 set tolerance 12.0
-set band_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set band_bottom [tcl::mathfunc::min {*}[lmap row [band_rows] {[$row getBBox] yMin}]]
 set delay_master [[ord::get_db] findMaster $clock_buffer]
 set settled {}
 for {set round 1} {$round <= 6} {incr round} {
@@ -109,7 +109,7 @@ report_closure 5_1_cts placement
 
 # setup at the slow corner, then hold at both
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40
 detailed_placement

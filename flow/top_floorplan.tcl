@@ -112,16 +112,19 @@ set bank_height [expr {[$bank_master getHeight] / $micron}]
 # outline
 # West to east: a margin for the ring pins and the scan entries, the four
 # partitions with plain channels of 10 to 11.7 um between them, and the
-# east margin. South to north: the eq_* pins, the partitions, a halo, and
-# the band with four rows below the banks, which stand flush with the core's
-# north edge.
+# east margin. South to north: the eq_* pins, a strip of three rows for
+# their input and hold buffers, the partitions above the strip and their
+# halo, and the band with four rows below the banks, which stand flush with
+# the core's north edge.
 set core_margin_x 1.728
 set core_margin_y 1.08
 set side_margin 6.912
+set strip_rows 3
 set pitch [snap_up [expr {$partition_width + 10.0}] $grid_x]
 set channel_width [expr {$pitch - $partition_width}]
 set die_width [snap_up [expr {2 * $side_margin + 3 * $pitch + $partition_width}] $grid_x]
-set partition_y [snap_up $core_margin_y $grid_y]
+set strip_top [expr {$core_margin_y + $strip_rows * $row_height}]
+set partition_y [snap_up [expr {$strip_top + $macro_halo}] $grid_y]
 set band_y [expr {$core_margin_y + [snap_up [expr {$partition_y + $partition_height + $macro_halo - $core_margin_y}] $row_height]}]
 set band_height [snap_up [expr {4 * $row_height + $macro_halo + $bank_height}] $row_height]
 set core_top [expr {$band_y + $band_height}]
@@ -129,8 +132,8 @@ set die_height [expr {$core_top + $core_margin_y}]
 
 puts [format "floorplan: partition %.3f x %.3f um, pitch %.3f, channels %.3f um" \
   $partition_width $partition_height $pitch $channel_width]
-puts [format "floorplan: die %.3f x %.3f um (%.1f:1), band %.3f um high at %.3f" \
-  $die_width $die_height [expr {$die_width / $die_height}] $band_height $band_y]
+puts [format "floorplan: die %.3f x %.3f um (%.1f:1), strip of %d rows, band %.3f um high at %.3f" \
+  $die_width $die_height [expr {$die_width / $die_height}] $strip_rows $band_height $band_y]
 if {$channel_width > 12.0} {
   error "floorplan: channels of $channel_width um exceed 12 um"
 }
@@ -141,11 +144,11 @@ initialize_floorplan \
   -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Rows are kept in the band alone, so that the channels stay plain and no
-# top cell lands beside or under a partition.
+# Rows are kept in the south strip and the band alone, so that the
+# channels stay plain and no top cell lands beside or under a partition.
 foreach row [$block getRows] {
   set row_y [expr {[lindex [$row getOrigin] 1] / $micron}]
-  if {$row_y < $band_y - 1e-3} {
+  if {$row_y > $strip_top - $row_height + 1e-3 && $row_y < $band_y - 1e-3} {
     odb::dbRow_destroy $row
   }
 }

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] top_load.tcl]
 load_checkpoint 3_pdn
 set block [ord::get_db_block]
 
-# Nets that join only ports and partition pins cross the margins and the
-# channels, where no rows lie, so no buffer may be put on them.
+# Nets that join only partition pins cross the channels, where no rows
+# lie, so no buffer may be put on them. Nets from a port get their buffer
+# in the south strip or the band, next to the pin.
 set plain_nets 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] == 0} {
+  if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] == 0 || [$net getBTermCount] > 0} {
     continue
   }
   set plain 1
@@ -22,7 +23,7 @@ foreach net [$block getNets] {
     incr plain_nets
   }
 }
-puts "place: $plain_nets nets join only ports and partition pins"
+puts "place: $plain_nets nets join only partition pins"
 
 # tie cells, one per load
 repair_tie_fanout [lindex $tie_low 0]/[lindex $tie_low 1]
@@ -162,7 +163,7 @@ foreach iterm [$scan_enable getITerms] {
   }
 }
 set tree_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set band_bottom [tcl::mathfunc::min {*}[lmap row [$block getRows] {[$row getBBox] yMin}]]
+set band_bottom [tcl::mathfunc::min {*}[lmap row [band_rows] {[$row getBBox] yMin}]]
 set band_top [[$block getCoreArea] yMax]
 dict for {index loads} $stretches {
   set buffer [odb::dbInst_create $block $tree_buffer scan_en_tree_buffer_$index]
@@ -188,12 +189,12 @@ require_constrained
 save_checkpoint 4_2_scan_chains
 report_stage 4_2_scan_chains
 
-# Every port but the plain ones gets its own buffer at the pin, then slew,
+# Every port gets its own buffer at the pin, then slew,
 # capacitance and fanout are repaired.
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 save_checkpoint 4_3_repair_design
 
 detailed_placement

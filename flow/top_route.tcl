@@ -19,7 +19,7 @@ report_closure 6_1_global_route_before_repair global_routing
 # 17 ps worse than the global route that had been repaired to 5 ps.
 global_route -start_incremental
 set_max_fanout $max_fanout [current_design]
-repair_design
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
 detailed_placement
