@@ -40,6 +40,7 @@ OP_WAIT_RING = 0x09
 OP_EXPECT_HOST_VALID = 0x0A
 OP_ROUND_ROBIN = 0x0B
 OP_MEASURE = 0x0D
+OP_REPEAT = 0x0E
 
 RING_WORDS = 0
 RING_RESET_ASSERT = 1
@@ -290,10 +291,7 @@ class Case:
             raise ValueError("%s: packet %d built for mode %d seed %02x, channel holds mode %d seed %02x"
                              % (self.name, packet.number, packet.mode, packet.seed, mode, seed))
         if packet.accepted:
-            for codeword in packet.codewords:
-                counters = self.counters[packet.chan]
-                counters[0] = (counters[0] + codeword.corrected) & 0xFFFF
-                counters[1] = (counters[1] + codeword.fail) & 0xFFFF
+            self.count(packet)
         self.packets.append(packet)
         self.summary.append("packet %d: channel %d, %s, seed %02x, %d cycles from cycle %d, %d codewords%s%s"
                             % (packet.number, packet.chan, MODE_NAMES[packet.mode], packet.seed, length, start,
@@ -301,6 +299,32 @@ class Case:
                                ", " + packet.label if packet.label else "",
                                "" if packet.accepted else ", dropped at the start"))
         return packet
+
+    def send_copies(self, packet, copies, gap=1):
+        """Sends a packet copies times with gap idle cycles between them. Each copy is a packet
+        of its own, and the chips are stored once."""
+        self.op(OP_REPEAT, copies)
+        sent = [self.send(packet, gap)]
+        length = len(packet.words)
+        for _ in range(copies - 1):
+            copy = Packet(len(self.packets), packet.chan, packet.mode, packet.seed, packet.words, packet.codewords,
+                          packet.label)
+            copy.start = sent[-1].start + length + gap
+            copy.epoch = self.epoch
+            copy.accepted = packet.accepted
+            if copy.accepted:
+                self.count(copy)
+            self.packets.append(copy)
+            sent.append(copy)
+        self.driver_free[packet.chan] = sent[-1].start + length
+        self.summary.append("packets %d to %d: copies of packet %d" % (sent[1].number, sent[-1].number, packet.number))
+        return sent
+
+    def count(self, packet):
+        counters = self.counters[packet.chan]
+        for codeword in packet.codewords:
+            counters[0] = (counters[0] + codeword.corrected) & 0xFFFF
+            counters[1] = (counters[1] + codeword.fail) & 0xFFFF
 
     def packet(self, chan, ncodewords, gap=1, cut=False, **options):
         return self.send(self.build_packet(chan, ncodewords, **options), gap, cut)
@@ -430,6 +454,7 @@ class Case:
 
     def host_records(self):
         records = []
+        plain = {}
         for chan in range(4):
             carried_first = False
             lost = False
@@ -441,7 +466,11 @@ class Case:
                     carried_first = False
                     lost = False
                     epoch = packet.epoch
-                words = receiver.descramble(packet.codewords)
+                # copies of a packet share their codewords
+                key = id(packet.codewords)
+                if key not in plain:
+                    plain[key] = receiver.descramble(packet.codewords)
+                words = plain[key]
                 for index, codeword in enumerate(packet.codewords):
                     if packet.drop[index]:
                         carried_first = carried_first or codeword.first
@@ -1112,6 +1141,34 @@ def workload_run():
     return case
 
 
+def counter_run():
+    """Channel 0 decodes 16,395 codewords of one byte error each while the host stalls, so that
+    its corrected and dropped counters pass 2^14 before they are read."""
+    case = Case("counters", 91, 10000000)
+    case.configure(0, 1, random_seed(case.rng))
+    case.wait_ring()
+    case.wait(CONFIG_SETTLE)
+    case.host(HOST_LOW)
+    packet = case.build_packet(0, 15, errors=[1] * 15, label="host stalled")
+    copies = case.send_copies(packet, 1093)
+
+    # the first four codewords take the bank's four slots
+    for number, copy in enumerate(copies):
+        for index in range(len(copy.codewords)):
+            if number or index >= 4:
+                case.drop(copy, index)
+
+    case.wait_idle()
+    case.wait(1000)
+    case.host(HOST_HIGH)
+    case.wait_host_done()
+    case.wait(300)
+    case.read_counters(chans=(0,))
+    case.wait_ring()
+    case.finish()
+    return case
+
+
 RUNS = {
     "modes_1": lambda: modes_run("modes_1", 11, [[0, 1, 6], [2, 3, 7], [4, 5, 0], [6, 7, 1]],
                                  {(1, 2): (0,)}, 6, kinds={(3, 1): {0: "length"}}),
@@ -1124,6 +1181,7 @@ RUNS = {
     "ring_reset": ring_reset_run,
     "core_reset": core_reset_run,
     "workload": workload_run,
+    "counters": counter_run,
 }
 
 

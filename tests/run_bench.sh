@@ -2,8 +2,9 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-build=build/verif2/bench
+build=build/bench/rtl
 period_ns=1.136
+# the runs of designs/rsd_top.json; +test=counters (about 150 s) is asked for by name
 runs=(
   "+test=modes_1"
   "+test=modes_2"
@@ -17,10 +18,16 @@ runs=(
 
 # --prechange swaps in the single 256x64 form of each memory from sim/prechange
 prechange=0
-if [ "${1:-}" = "--prechange" ]; then
-  prechange=1
-  build=build/verif2/bench_prechange
-  shift
+out=""
+while [ "$#" -gt 0 ]; do
+  case "$1" in
+    --prechange) prechange=1; build=build/bench/prechange; shift ;;
+    --out) out=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+if [ -n "$out" ]; then
+  build=$out
 fi
 if [ "$#" -gt 0 ]; then
   runs=("$@")
@@ -57,7 +64,7 @@ for run in "${runs[@]}"; do
   start=$(date +%s.%N)
   status=0
   # shellcheck disable=SC2086
-  timeout 300 "$build/obj/rsd_tb" $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
+  timeout 900 "$build/obj/rsd_tb" $run "+period_ns=$period_ns" > "$log" 2>&1 || status=$?
   seconds=$(awk -v a="$start" -v b="$(date +%s.%N)" 'BEGIN { printf "%.1f", b - a }')
   last=$(grep -v -E '^- (Verilator|S i m|.*: Verilog )|^FIGURE |^\s*$' "$log" | tail -n 1 || true)
   grep -h "^FIGURE " "$log" || true
