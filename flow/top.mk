@@ -38,7 +38,7 @@ pdn-top: floorplan-top
 
 place-top: pdn-top
 	@$(STAGE) place-top "$(TOP)/4_4_detail_place.odb" \
-	  "$(TOP)/3_pdn.odb flow/top_place.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(ABSTRACT)/rsd_channel_tt.power_mw $(TOP_SETUP)" \
+	  "$(TOP)/3_pdn.odb flow/top_place.tcl flow/clock_port.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(ABSTRACT)/rsd_channel_tt.power_mw $(TOP_SETUP)" \
 	  env LEVEL=rsd_top $(OPENROAD) flow/top_place.tcl
 
 cts-top: place-top

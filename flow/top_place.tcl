@@ -43,31 +43,7 @@ report_stage 4_1_global_place
 # chains that the settings give each clock, cut into bands from south to
 # north and run from west to east, from the scan_in pins at the north-west
 # corner to the scan_out pins at the north-east corner.
-proc clock_port {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set from [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : ""}]
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && ($from eq "" || [[$iterm getMTerm] getName] eq $from)} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 

@@ -193,6 +193,13 @@ for mode in modes.split():
             faults.append('%s has no count of unannotated drivers, see %s/%s.log' % (name, out, name))
         elif int(match.group(1)) and not re.search(r'^parasitics \S+ none', text, re.M):
             faults.append('%s: the SPEF misses %s drivers' % (name, match.group(1)))
+        for check in ('setup', 'hold'):
+            section = re.search(r'^worst %s paths\n(.*?)(?=^Startpoint)' % check, text, re.M | re.S)
+            row = section and re.search(r'^(\S+) \(\S+\)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d)', section.group(1), re.M)
+            if not row:
+                faults.append('%s names no worst %s endpoint, see %s/%s.txt' % (name, check, out, name))
+            else:
+                print('%-6s %-6s worst %s endpoint %s, slack %s' % (mode, corner, check, row.group(1), row.group(4)))
         for label, value in figures.items():
             if value < 0:
                 faults.append('%s %s is %.1f ps' % (name, label, value))

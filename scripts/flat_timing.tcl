@@ -103,6 +103,11 @@ slack_line "setup wns" [worst_slack -max]
 slack_line "setup tns" [total_negative_slack -max]
 slack_line "hold wns" [worst_slack -min]
 slack_line "hold tns" [total_negative_slack -min]
+foreach {check delay} {setup max hold min} {
+  note "worst $check paths"
+  report_checks -path_delay $delay -group_path_count 10 -format end -digits 1 >> $report
+  report_checks -path_delay $delay -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
+}
 
 # worst paths across a partition boundary
 set boundary [get_pins [lmap channel $channels {string cat $channel /*}]]
