@@ -23,17 +23,20 @@ step() {
 }
 
 # Every signoff run takes all the cores unless told otherwise, which
-# starves the placer on the longest path. The partition's run and the RS
-# bench end before the top's mutant simulations start, so the top gets
-# all but the placer's 4 cores and one.
+# starves the placer on the longest path. The partition's run ends before
+# the top's mutant simulations start, so the top gets all but the placer's
+# 4 cores and one for the benches below.
 cores=$(nproc)
 top_cores=$((cores > 9 ? cores - 5 : 4))
 channel_cores=4
 
-# models and the RS decoder's own bench
+# Models, the RS decoder's own bench, and the one run of the top-level
+# bench that is too long for the signoff runs. The runs that the signoff
+# runs make are not repeated here.
 models() {
   step rs_model python3 model/rs.py
   step rs_bench tests/run_rs_bench.sh
+  step bench_counters tests/run_bench.sh --out build/ci/bench_counters +test=counters
 }
 
 # function at each level
@@ -84,7 +87,7 @@ function_channel &
 flow &
 wait
 
-names=(rs_model rs_bench signoff_rsd_top signoff_rsd_channel views synth_top flow_channel place_channel
+names=(rs_model rs_bench bench_counters signoff_rsd_top signoff_rsd_channel views synth_top flow_channel place_channel
        abstract_channel early_rsd_top own_checks floorplan_channel floorplan_check_fails early_rsd_channel)
 passed=0
 failed=0
