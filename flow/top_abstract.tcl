@@ -52,7 +52,8 @@ write_timing_model -library_name rsd_channel_$corner -cell_name rsd_channel $out
 # Both values are restated as the mean early and the mean late rising
 # arrival over the registers, so that the model's insertion is the mean
 # that the port budgets and the top's balance count from. The falling
-# values move by the same amount.
+# values move by the same amount. Before the tree the clock is ideal and
+# the model is left as written.
 proc rising_arrival {pin side} {
   set times {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
@@ -68,32 +69,34 @@ proc rising_arrival {pin side} {
   }
   return [tcl::mathfunc::$side {*}$times]
 }
-sta::worst_slack_cmd max
-set registers [all_registers -clock core_clk -clock_pins]
-foreach side {min max} {
-  set total 0.0
-  foreach pin $registers {
-    set total [expr {$total + [rising_arrival $pin $side]}]
+if {$::clock_tree_built} {
+  sta::worst_slack_cmd max
+  set registers [all_registers -clock core_clk -clock_pins]
+  foreach side {min max} {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [rising_arrival $pin $side]}]
+    }
+    dict set stated $side [expr {$total / [llength $registers]}]
   }
-  dict set stated $side [expr {$total / [llength $registers]}]
-}
-set model_path $out/rsd_channel_$corner.lib
-set channel [open $model_path]
-set model [read $channel]
-close $channel
-foreach side {min max} {
-  set pattern [string map [list SIDE $side] {(timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);)}]
-  if {![regexp $pattern $model whole head rise middle fall tail]} {
-    error "abstract: $model_path gives no $side clock tree path"
+  set model_path $out/rsd_channel_$corner.lib
+  set channel [open $model_path]
+  set model [read $channel]
+  close $channel
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {(timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\(")([-0-9.]+)("\);)}]
+    if {![regexp $pattern $model whole head rise middle fall tail]} {
+      error "abstract: $model_path gives no $side clock tree path"
+    }
+    set shift [expr {[dict get $stated $side] - $rise}]
+    set restated [format "%s%.5f%s%.5f%s" $head [expr {$rise + $shift}] $middle [expr {$fall + $shift}] $tail]
+    set model [string map [list $whole $restated] $model]
+    puts [format "abstract: %s clock tree path %.1f ps, stated as %.1f ps" $side $rise [dict get $stated $side]]
   }
-  set shift [expr {[dict get $stated $side] - $rise}]
-  set restated [format "%s%.5f%s%.5f%s" $head [expr {$rise + $shift}] $middle [expr {$fall + $shift}] $tail]
-  set model [string map [list $whole $restated] $model]
-  puts [format "abstract: %s clock tree path %.1f ps, stated as %.1f ps" $side $rise [dict get $stated $side]]
+  set channel [open $model_path w]
+  puts -nonewline $channel $model
+  close $channel
 }
-set channel [open $model_path w]
-puts -nonewline $channel $model
-close $channel
 
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out/rsd_channel.lef
