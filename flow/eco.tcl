@@ -16,30 +16,83 @@ source [file join [file dirname [info script]] report.tcl]
 set setup_target 0
 set hold_target [dict get {rsd_channel 6 rsd_top 2} $level]
 
+# A pass may load the fast corner alone. The port budgets then count from
+# the register nearest the mean at that corner, as in sign-off, and not
+# from the one nearest it at both corners, whose fast arrival stood 7.7 ps
+# off on the top's scan_in[8] path.
+set corners {ss ff}
+set input 6_2_detail_route
+set output 6_3_eco
+foreach {name variable} {ECO_CORNERS corners ECO_INPUT input ECO_OUTPUT output} {
+  if {[info exists ::env($name)]} {
+    set $variable $::env($name)
+  }
+}
+if {$corners ne {ss ff}} {
+  rename load_views load_both_views
+  proc load_views {} {
+    source $::platform/liberty_suppressions.tcl
+    foreach lef [read_list $::views/lef.list] {
+      read_lef $lef
+    }
+    if {$::level eq "rsd_top"} {
+      read_lef $::abstract/rsd_channel.lef
+    }
+    define_corners {*}$::corners
+    foreach corner $::corners {
+      foreach lib [read_list $::views/lib_$corner.list] {
+        read_liberty -corner $corner $lib
+      }
+      if {$::level eq "rsd_top"} {
+        read_liberty -corner $corner $::abstract/rsd_channel_$corner.lib
+      }
+    }
+  }
+}
+
 set ::clock_tree_built 1
-load_checkpoint 6_2_detail_route
+load_checkpoint $input
 set block [ord::get_db_block]
 
 proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::build/$name.spef
-  foreach corner {ss ff} {
+  foreach corner $::corners {
     read_spef -corner $corner $::build/$name.spef
   }
 }
 
-extract 6_3_eco_before
-report_closure 6_3_eco_before extracted
+# The closure report wants both corners, so a pass on one writes its
+# worst paths alone.
+proc report_pass {name} {
+  if {$::corners eq {ss ff}} {
+    report_closure $name extracted
+    return
+  }
+  set report $::reports/$name.timing.txt
+  report_worst_slack -max -digits 1 > $report
+  report_worst_slack -min -digits 1 >> $report
+  report_checks -path_delay min -format end -group_path_count 10 -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
+}
+
+extract ${output}_before
+report_pass ${output}_before
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "eco: before, setup %.1f ps, hold %.1f ps; targets %s and %s ps; %d slew, capacitance and fanout misses" \
-  $setup $hold $setup_target $hold_target $electrical]
+# The fanout count crashes the timer with one corner loaded, and fanout
+# does not depend on the corner, so the pass on both counts it.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$corners eq {ss ff}} {
+  incr electrical [sta::max_fanout_violation_count]
+}
+puts [format "eco: %s at %s, before: setup %.1f ps, hold %.1f ps; targets %s and %s ps; %d slew, capacitance and fanout misses" \
+  $input $corners $setup $hold $setup_target $hold_target $electrical]
 
 if {$setup >= $setup_target && $hold >= $hold_target && !$electrical} {
   puts "eco: nothing to repair, the routed database goes on unchanged"
-  file copy -force $build/6_2_detail_route.odb $build/6_3_eco.odb
+  file copy -force $build/$input.odb $build/$output.odb
   exit
 }
 
@@ -120,10 +173,10 @@ set signal_nets [lmap net [$block getNets] {
 }]
 puts "eco: [llength $touched] of [llength $signal_nets] nets changed"
 destroy_wires $touched
-global_route -end_incremental -congestion_report_file $reports/6_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
 set_thread_count [dict get {rsd_channel 4 rsd_top 8} $level]
-set drc_report $reports/6_3_eco_drc.rpt
+set drc_report $reports/${output}_drc.rpt
 proc route {} {
   set start [clock seconds]
   set failed [catch {detailed_route -output_drc $::drc_report -drc_report_iter_step 10 -verbose 1} message]
@@ -148,8 +201,8 @@ global_connect
 check_supplies
 
 # Extraction drops the router's patches, so the database is written first.
-save_checkpoint 6_3_eco
-extract 6_3_eco_after
-report_closure 6_3_eco extracted
+save_checkpoint $output
+extract ${output}_after
+report_pass $output
 puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
-report_cells 6_3_eco
+report_cells $output

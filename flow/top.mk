@@ -10,7 +10,7 @@ ABSTRACT_VIEWS = $(ABSTRACT)/rsd_channel.lef $(ABSTRACT)/rsd_channel_ss.lib $(AB
 NEWEST_CHANNEL = $$(ls $(CHANNEL)/[0-9]_*.odb | sort | tail -n 1)
 ABSTRACT_INPUTS = $(NEWEST_CHANNEL) flow/top_abstract.tcl constraints/rsd_channel_views.sdc $(CHANNEL_SDC) flow/settings.tcl $(VIEWS)
 
-.PHONY: abstract-channel abstract-channel-ss abstract-channel-ff abstract-channel-tt floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top gds-top check-floorplan-channel check-floorplan-top check-floorplan-fails clean-top
+.PHONY: abstract-channel abstract-channel-ss abstract-channel-ff abstract-channel-tt floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top gds-top check-floorplan-channel check-floorplan-top check-floorplan-fails check-floorplan-top-fails clean-top
 
 abstract-channel: abstract-channel-ss abstract-channel-ff abstract-channel-tt
 
@@ -56,11 +56,13 @@ route-top: global-route-top
 	  "$(TOP)/6_1_global_route.odb $(TOP)/route.guide flow/top_detail_route.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  env LEVEL=rsd_top $(OPENROAD) flow/top_detail_route.tcl
 
-# repair on the extracted route, if anything falls short
+# repair on the extracted route, if anything falls short: hold first with
+# the fast corner alone, as sign-off times it, then all with both corners
 eco-top: route-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
 	  "$(TOP)/6_2_detail_route.odb flow/eco.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
-	  env LEVEL=rsd_top $(OPENROAD) flow/eco.tcl
+	  sh -c 'env LEVEL=rsd_top ECO_CORNERS=ff ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) final-top "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_ff.spef $(TOP)/final.sdc" \
@@ -95,6 +97,16 @@ check-floorplan-fails: place-channel
 	fi
 	@grep "^MISS .* is R0, not MY" build/logs/check-floorplan-fails.log
 	@echo "check-floorplan-fails: the check failed on the turned bank, as it must"
+
+# The same for the top without its south strip.
+check-floorplan-top-fails: place-top
+	@mkdir -p build/logs
+	@if env LEVEL=rsd_top CHECK_ODB=$(TOP_CHECKED) CHECK_EDIT=tests/cases/floorplan_no_strip.tcl \
+	    $(OPENROAD) $(CHECK_FLOORPLAN) > build/logs/check-floorplan-top-fails.log 2>&1; then \
+	  echo "check-floorplan-top-fails: the check passed a top without its south strip"; exit 1; \
+	fi
+	@grep "^MISS no row of the south strip runs under" build/logs/check-floorplan-top-fails.log
+	@echo "check-floorplan-top-fails: the check failed on the top without its south strip, as it must"
 
 clean-top:
 	rm -rf $(TOP) $(ABSTRACT) build/stamps/*-top.md5 build/stamps/abstract-channel-*.md5

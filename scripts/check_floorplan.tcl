@@ -267,9 +267,22 @@ if {$level eq "rsd_channel"} {
   hold_macros fakeram7_256x32 1 R0 east
 } else {
   # Partition c takes eq_valid[c] and stands c places from the west.
+  # The port behind a pin, past the port's buffer once placement has put
+  # one there.
+  proc port_behind {iterm} {
+    set net [$iterm getNet]
+    if {![llength [$net getBTerms]]} {
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+          set net [[[$pin getInst] findITerm A] getNet]
+        }
+      }
+    }
+    return [lindex [$net getBTerms] 0]
+  }
   set partitions {}
   foreach inst [dict get $by_master rsd_channel] {
-    set port [[[$inst findITerm eq_valid] getNet] getBTerms]
+    set port [port_behind [$inst findITerm eq_valid]]
     if {![regexp {^eq_valid\[(\d)\]$} [$port getName] -> channel]} {
       error "check: [$inst getName] eq_valid reaches no eq_valid port"
     }
@@ -308,6 +321,49 @@ if {$level eq "rsd_channel"} {
       }
     }
     hold_order [lrange $names 1 end]
+  }
+
+  # south strip
+  # Rows between the south edge and the partitions' halo run under every
+  # partition, for the eq_* input buffers and their hold buffers.
+  set strip_top [expr {$bottom - round($macro_halo * $micron)}]
+  set strip [lmap strip_row [$block getRows] {expr {[[$strip_row getBBox] yMax] <= $strip_top ? $strip_row : [continue]}}]
+  figure "south strip" "[llength $strip] rows below [um $strip_top] um"
+  foreach inst $row {
+    set box [$inst getBBox]
+    set under [lmap strip_row $strip {
+      set row_box [$strip_row getBBox]
+      expr {[$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax] ? $strip_row : [continue]}
+    }]
+    if {![llength $under]} {
+      miss "no row of the south strip runs under [$inst getName]"
+    }
+  }
+
+  # Every port but the clocks meets buffers alone, and one buffer of its
+  # own lies within 15 um of its pin. The scan enable feeds the buffers of
+  # its tree along the band.
+  set unbuffered {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND} || $name in {core_clk ring_clk}} continue
+    set port_cells [lmap iterm [[$port getNet] getITerms] {$iterm getInst}]
+    if {![llength $port_cells] || [llength [lsearch -all -inline -not -glob [lmap port_cell $port_cells {[$port_cell getMaster] getName}] BUF*]]} {
+      lappend unbuffered $name
+      continue
+    }
+    if {[llength $port_cells] > 1} continue
+    set port_buffer [lindex $port_cells 0]
+    set port_pin [pin_of $name]
+    set buffer_box [$port_buffer getBBox]
+    set distance [expr {max(0, [$buffer_box xMin] - [$port_pin xMax], [$port_pin xMin] - [$buffer_box xMax]) + max(0, [$buffer_box yMin] - [$port_pin yMax], [$port_pin yMin] - [$buffer_box yMax])}]
+    if {[um $distance] > 15.0} {
+      lappend unbuffered $name
+    }
+  }
+  figure "ports without a buffer at the pin" [llength $unbuffered]
+  if {[llength $unbuffered]} {
+    miss "[llength $unbuffered] ports have no buffer of their own within 15 um, [lrange $unbuffered 0 4] among them"
   }
 
   # one output bank above the east half of each partition, pins facing

@@ -122,6 +122,10 @@ switch $session {
 
     foreach corner {ss ff} {
       lassign [measure $corner] mean low high count inside partitions
+      if {$corner eq "ss"} {
+        judge "ss spread of the top's registers and banks" [expr {$high - $low}] 0 60 ps \
+          [format "%d from %.1f to %.1f ps, %s" $count $low $high $note]
+      }
       dict for {inst figures} $partitions {
         judge "$corner registers less top mean, $inst" [lindex $figures 1] -45 0 ps \
           [format "top mean %.1f ps, %s" $mean $note]

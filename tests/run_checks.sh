@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# usage: tests/run_checks.sh [prechange_compare] [reset_xcheck] [withdrawn_search] [scan_shift] [flat_timing] [targets]
+# usage: tests/run_checks.sh [prechange_compare] [reset_xcheck] [withdrawn_search] [scan_shift] [flat_timing] [targets] [floorplan_top]
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -12,7 +12,7 @@ not_run=()
 if [ "$#" -gt 0 ]; then
   selected=" $* "
 else
-  selected=" prechange_compare reset_xcheck withdrawn_search scan_shift flat_timing targets "
+  selected=" prechange_compare reset_xcheck withdrawn_search scan_shift flat_timing targets floorplan_top "
 fi
 
 chosen() {
@@ -201,6 +201,16 @@ if chosen targets; then
     expect_pass targets scripts/targets.sh --out "$out/targets" --run-bench
   else
     not_run+=("targets: build/rsd_top/final.odb is not built, and the top's figures on an earlier database are no pass")
+  fi
+fi
+
+# floorplan_top: the top without its south strip, then the placed top
+if chosen floorplan_top; then
+  if [ -f build/rsd_top/4_4_detail_place.odb ]; then
+    expect_pass floorplan_top.no_strip make --no-print-directory check-floorplan-top-fails
+    expect_pass floorplan_top make --no-print-directory check-floorplan-top
+  else
+    not_run+=("floorplan_top: build/rsd_top/4_4_detail_place.odb is not built")
   fi
 fi
 
