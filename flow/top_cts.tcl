@@ -15,17 +15,9 @@ set_wire_rc -clock -layer M5
 # so the ungated register tree has few leaves, 50 to 200 um from the
 # banks, and a bank hung on the nearest of them missed hold by 173 ps
 # before repair, against 64 ps on the macro tree.
-#
-# The clock gates join the macro tree too, whose clusters spanned up to
-# 273 um with one leaf wire each, and the partitions' registers came 14.6 ps
-# after the top's mean at the slow corner. Clusters of two within 30 um and
-# a buffer every 50 um along the tree cut the spread of the top's registers
-# from 190 to 134 ps on the same placement, with the partitions 39.5 ps
-# ahead at the slow corner and 16.0 ps at the fast one.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-  -sink_clustering_enable -repair_clock_nets \
-  -macro_clustering_size 2 -macro_clustering_max_diameter 30 -distance_between_buffers 50
+  -sink_clustering_enable -repair_clock_nets
 
 # Gated branches keep leaves that reach registers up to 120 um away, which
 # came out at up to 126 ps of clock slew at TT once routed, against 60 ps.

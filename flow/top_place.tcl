@@ -47,6 +47,34 @@ source [file join [file dirname [info script]] clock_port.tcl]
 proc by_x {a b} { expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]} }
 proc by_y {a b} { expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]} }
 
+# A chain takes the flops of one clock gate in a row, from west to east,
+# and the gates and the ungated flops in the order of their mean x. Strung
+# by place alone, a chain crossed between gated branches at every few
+# flops, and the tree's spread between them became hold misses on the scan
+# paths (447 of 1,023 at the fast corner after the tree).
+proc by_branch {flops} {
+  set branches {}
+  foreach flop $flops {
+    set gate ""
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [[$iterm getInst] getName]
+      }
+    }
+    dict lappend branches $gate $flop
+  }
+  set order {}
+  dict for {gate members} $branches {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex [$flop getLocation] 0}]] / [llength $members]}]
+    lappend order [list $x $gate]
+  }
+  set sorted {}
+  foreach entry [lsort -integer -index 0 $order] {
+    lappend sorted {*}[lsort -command by_x [dict get $branches [lindex $entry 1]]]
+  }
+  return $sorted
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -67,7 +95,7 @@ dict for {clock chains} $scan_domains {
   foreach chain $chains {
     incr index
     set last [expr {$count * $index / [llength $chains]}]
-    set band [lsort -command by_x [lrange $flops $first [expr {$last - 1}]]]
+    set band [by_branch [lrange $flops $first [expr {$last - 1}]]]
     set first $last
 
     # A chain never ends on a synchronizer's first stage, because that
@@ -171,6 +199,45 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 repair_design -max_wire_length $max_wire_length
+
+# Repair can take a port's buffer away from its pin, as it did with
+# ring_rst_n's, whose only cell stood 78 um off. Such a port gets a new
+# buffer at its pin.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set reach [expr {round(15.0 * [$block getDbUnitsPerMicron])}]
+set rebuffered 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getSigType] in {POWER GROUND} || [$port getName] in {core_clk ring_clk scan_en} || [$net isDoNotTouch]} continue
+  set pin [[lindex [$port getBPins] 0] getBBox]
+  set near 0
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2) <= $reach} {
+      set near 1
+    }
+  }
+  if {$near} continue
+  set name [string map {[ _ ] _} [$port getName]]_port_buffer
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  if {[$port getIoType] eq "INPUT"} {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  }
+  $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr rebuffered
+}
+puts "place: $rebuffered ports buffered again at their pins"
 save_checkpoint 4_3_repair_design
 
 detailed_placement
