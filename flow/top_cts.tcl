@@ -47,20 +47,74 @@ estimate_parasitics -placement
 set balance [open $reports/5_1_cts.balance.txt w]
 report_balance $balance "after the tree builder"
 
-# balance
-# The tree builder leaves the partitions' registers earlier than the top's.
-# Each partition clock pin gets tree buffers in front of it, one a round,
-# until its registers are within the tolerance of the top's mean at the
-# slow corner. A buffer that leaves them less than 2 ps before the top's
-# mean at the fast corner is taken out again, because the eq_* nets run
-# from the ports straight to the partitions, where no hold buffer can go.
-# The partition keeps 25 ps of hold on those inputs for the clock's
-# derate at the top.
-set tolerance 12.0
+# partition trunk
+# The tree builder hangs the partitions on its macro tree with the clock
+# gates, 296 ps down at the slow corner, which put their registers 14 ps
+# after the top's mean. They get a trunk of their own from the clock port
+# instead, along the band's second row: a buffer at the centre, one
+# halfway to each pair and one between the two pins of each pair, so that
+# all four are reached through equal lengths. The buffers that the tree
+# builder had put on their way go with them.
 set band_bottom [tcl::mathfunc::min {*}[lmap row [band_rows] {[$row getBBox] yMin}]]
 set delay_master [[ord::get_db] findMaster $clock_buffer]
+set trunk_y [expr {$band_bottom + [[[lindex [band_rows] 0] getBBox] dy]}]
+set clock_pin [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set centre [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+
+proc trunk_buffer {name x feed} {
+  set buffer [odb::dbInst_create $::block $::delay_master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [input_of $buffer] connect $feed
+  [output_of $buffer] connect $net
+  $buffer setLocation [expr {round($x)}] $::trunk_y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
+set partition_pins [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "rsd_channel" ? [$inst findITerm core_clk] : [continue]}}]]
+set quarters [lmap pin $partition_pins {lindex [$pin getAvgXY] 1}]
+set left {}
+foreach pin $partition_pins {
+  lappend left [[$pin getNet] getName]
+  $pin disconnect
+}
+foreach name [lsort -unique $left] {
+  set net [$block findNet $name]
+  while {$net ne "NULL" && [$net getITermCount] == 1 && ![$net getBTermCount]} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} break
+    set feed [[input_of $driver] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $feed
+  }
+}
+set root [trunk_buffer partition_clock_root $centre [[$block findBTerm core_clk] getNet]]
+foreach side {west east} pair {{0 1} {2 3}} {
+  set half [expr {([lindex $quarters [lindex $pair 0]] + [lindex $quarters [lindex $pair 1]]) / 2}]
+  set middle [trunk_buffer partition_clock_middle_$side [expr {($centre + $half) / 2}] $root]
+  set feed [trunk_buffer partition_clock_$side $half $middle]
+  foreach index $pair {
+    [lindex $partition_pins $index] connect $feed
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_balance $balance "on the partitions' own trunk"
+
+# balance
+# Each partition clock pin then gets tree buffers in front of it, one a
+# round, until its registers are within the tolerance of the top's mean at
+# the slow corner. A buffer that leaves them less than 2 ps before the
+# top's mean at the fast corner is taken out again, because the eq_*
+# inputs meet the partitions after their port buffers in the south strip
+# alone. The partition keeps 25 ps of hold on those inputs for the clock's
+# derate at the top.
+set tolerance 12.0
 set settled {}
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set added {}
   dict for {name figures} [lindex [measure ss] end] {
     lassign $figures at offset
@@ -68,17 +122,22 @@ for {set round 1} {$round <= 6} {incr round} {
     set inst [$block findInst $name]
     set pin [$inst findITerm core_clk]
     set feed [$pin getNet]
-    set buffer [odb::dbInst_create $block $delay_master ${name}_clock_delay_buffer_$round]
-    set net [odb::dbNet_create $block ${name}_clock_delay_$round]
-    $net setSigType CLOCK
-    $pin disconnect
-    $pin connect $net
-    [input_of $buffer] connect $feed
-    [output_of $buffer] connect $net
+    set count 1
     lassign [$pin getAvgXY] found x y
-    $buffer setLocation $x $band_bottom
-    $buffer setPlacementStatus PLACED
-    lappend added $name $pin $feed $buffer $net
+    set buffers {}
+    for {set index 1} {$index <= $count} {incr index} {
+      set buffer [odb::dbInst_create $block $delay_master ${name}_clock_delay_buffer_${round}_$index]
+      set net [odb::dbNet_create $block ${name}_clock_delay_${round}_$index]
+      $net setSigType CLOCK
+      [input_of $buffer] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [output_of $buffer] connect $net
+      $buffer setLocation $x $band_bottom
+      $buffer setPlacementStatus PLACED
+      lappend buffers $buffer $net
+    }
+    lappend added $name $pin $feed $buffers
   }
   if {![llength $added]} break
   detailed_placement
@@ -86,18 +145,20 @@ for {set round 1} {$round <= 6} {incr round} {
 
   set fast [lindex [measure ff] end]
   set kept 0
-  foreach {name pin feed buffer net} $added {
+  foreach {name pin feed buffers} $added {
     if {[lindex [dict get $fast $name] 1] <= -2.0} {
       incr kept
       continue
     }
     $pin disconnect
     $pin connect $feed
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    foreach {buffer net} $buffers {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+    }
     lappend settled $name
   }
-  puts "clock: round $round keeps $kept of [expr {[llength $added] / 5}] partition clock delays"
+  puts "clock: round $round keeps $kept of [expr {[llength $added] / 4}] partition clock delays"
   estimate_parasitics -placement
 }
 report_balance $balance "after balancing"
