@@ -7,7 +7,8 @@ and the plan was fixed before the specification was written. A second set of
 cases (S1, S2) was found later by reading the plan and the requirements, and
 was handled in the same way. The last column names the bench run or flow run
 that covers each finding. Bench runs are the ``+test=`` entries of
-``rsd_tb``.
+``rsd_tb``. Mutants that survived the bench are listed as M rows, each with
+the run that now catches it or the reason that it changes no output.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,59 @@ that covers each finding. Bench runs are the ``+test=`` entries of
        and every reset and gate enable comes from its registered output. A
        reset pulse lasts at least three cycles.
      - ``core_reset`` and ``ring_reset``; ``signoff`` crossings (reset scheme)
+   * - M1
+     - Bit 14 of channel 0's dropped count, stuck at 0 in the ring-side
+       counter snapshot, passed every run, because no run dropped 16,384
+       codewords on one channel.
+     - low
+     - The bench can send a stored packet many times. In ``counters``
+       channel 0 decodes 16,395 codewords of one byte error each while the
+       host stalls, so its corrected and dropped counts (16,395 and 16,391)
+       pass 2^14 before they are read.
+     - ``counters`` (9.8 million cycles, 150 s), run by name and not by
+       ``signoff``, where it would add 14 minutes to the top's mutation run
+   * - M2
+     - Entry 248 of the early sine table at 130 instead of 128 (1.6%) passed
+       every run. The derotation arithmetic was not specified, so the model
+       left decisions within 3 LSB of a threshold unchecked.
+     - low
+     - The arithmetic is specified to the bit (Phase tracking) and the model
+       repeats it, so every soft decision is checked. A packet on each
+       channel has every data chip derotate onto a sign threshold, at each
+       residual angle on early and late chips.
+     - ``boundaries``: a sine or cosine entry one step off inverts bits, which
+       the corrected counts show; it catches this mutant in the top's
+       mutation run on ``c7971c2``
+   * - M3
+     - The delay buffer's queue pop stuck at 1 passed every run. Every cycle
+       then writes a queue entry to its word, and during a read burst it
+       writes the head entry into the word being read.
+     - low
+     - None, the mutant changes no output. Each queued word still reaches its
+       address within 8 cycles of its push, and its codeword's burst starts
+       at least 19 cycles after the last byte. Of two entries for one
+       address the older is replaced at least one push (8 cycles) earlier,
+       with no burst in between, so the newer is written last. A write during
+       a read lands on the word read in that cycle, which the macro model
+       returns unchanged and which is not read again before its slot is
+       written anew.
+     - this argument
+   * - M4
+     - ``pending_first`` of the block buffer with its output inverted passed
+       every run. The register then toggles in every cycle in which it is not
+       loaded.
+     - low
+     - None, the mutant changes no output. The register is loaded when a
+       trailing guard ends and read when that guard's phase is ready, a fixed
+       number of cycles later, so the value read is unchanged.
+     - this argument
+   * - M5
+     - ``spare_valid`` of the host slice without its core reset passed every
+       run.
+     - low
+     - None, the mutant changes no output under the specification's reset.
+       The first reset edge clears ``out_valid``, and with ``out_valid`` low
+       and no push the second clears ``spare_valid``. A reset pulse lasts at
+       least three cycles.
+     - ``core_reset``: resets of three cycles while words wait at the host
+       port

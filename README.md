@@ -90,13 +90,17 @@ Open, with their figures in `signoff/pending`:
 - the own checks that fail in run B: flat timing (-10.9 ps of hold on one
   endpoint inside the top at FF) and the partition model's insertion delay
   at SS (5.56 ps from the routed registers, against 5 ps);
-- mutant survivors that no short test reaches: counter bit 14 of 16 (needs
-  16,384 events), a 1.6% change of one sine-table entry (inside the
-  derotation precision that the specification leaves open), and a delay
-  buffer write enable stuck high whose extra writes land on words already
-  read;
-- the derotation arithmetic is not fixed by the specification, so the bench
-  only checks decisions at least 3 LSB from a threshold;
+- mutant survivors: `signoff run --only bench,coverage,mutants` on
+  `c7971c2` catches 29 of 30 mutants in the partition (20 of 20 in control
+  logic) and 29 of 30 at the top (18 of 20 in control logic). Bit 14 of the
+  top's counter snapshot needs 16,384 events, which only the `counters` run
+  gives (150 s, run by name with `tests/run_bench.sh +test=counters`). A
+  trial with it as an extra bench of the top caught 30 of 30, but the top's
+  bench, coverage and mutation checks took 24 minutes instead of 9, so
+  `signoff` does not run it. The other survivors change no output (design
+  review M3 to M5): the delay buffer's queue pop stuck at 1, the block
+  buffer's `pending_first` inverted and the host slice's `spare_valid`
+  without its reset;
 - the top's cell report counts the partitions under logic and the filler
   cells of the final stage, so the top's own area is taken from `signoff`
   (1,644.3 um2 in run B);
