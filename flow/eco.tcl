@@ -18,8 +18,7 @@ set hold_target [dict get {rsd_channel 6 rsd_top 2} $level]
 
 # A pass may load the fast corner alone. The port budgets then count from
 # the register nearest the mean at that corner, as in sign-off, and not
-# from the one nearest it at both corners, whose fast arrival stood 7.7 ps
-# off on the top's scan_in[8] path.
+# from the one nearest it at both corners.
 set corners {ss ff}
 set input 6_2_detail_route
 set output 6_3_eco
@@ -29,29 +28,20 @@ foreach {name variable} {ECO_CORNERS corners ECO_INPUT input ECO_OUTPUT output} 
   }
 }
 if {$corners ne {ss ff}} {
-  rename load_views load_both_views
-  proc load_views {} {
-    source $::platform/liberty_suppressions.tcl
-    foreach lef [read_list $::views/lef.list] {
-      read_lef $lef
-    }
-    if {$::level eq "rsd_top"} {
-      read_lef $::abstract/rsd_channel.lef
-    }
-    define_corners {*}$::corners
-    foreach corner $::corners {
-      foreach lib [read_list $::views/lib_$corner.list] {
-        read_liberty -corner $corner $lib
-      }
-      if {$::level eq "rsd_top"} {
-        read_liberty -corner $corner $::abstract/rsd_channel_$corner.lib
-      }
-    }
-  }
+  source [file join [file dirname [info script]] one_corner.tcl]
 }
 
+# The SDC takes the register nearest the mean clock arrival as the
+# reference of the port budgets, so it is read once the extracted
+# parasitics are in, as sign-off reads it. Read before them, it took a
+# register 11.8 ps later at the fast corner than sign-off's, and the
+# flow's hold at scan_in[8] read +5.7 ps where sign-off read -6.1 ps.
 set ::clock_tree_built 1
+rename read_constraints read_constraints_later
+proc read_constraints {} {}
 load_checkpoint $input
+rename read_constraints {}
+rename read_constraints_later read_constraints
 set block [ord::get_db_block]
 
 proc extract {name} {
@@ -78,6 +68,7 @@ proc report_pass {name} {
 }
 
 extract ${output}_before
+read_constraints
 report_pass ${output}_before
 set setup [worst_slack -max]
 set hold [worst_slack -min]

@@ -60,14 +60,16 @@ route-top: global-route-top
 # the fast corner alone, as sign-off times it, then all with both corners
 eco-top: route-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
-	  "$(TOP)/6_2_detail_route.odb flow/eco.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  "$(TOP)/6_2_detail_route.odb flow/eco.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  sh -c 'env LEVEL=rsd_top ECO_CORNERS=ff ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) final-top "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_ff.spef $(TOP)/final.sdc" \
-	  "$(TOP)/6_3_eco.odb flow/top_finish.tcl flow/top_clock.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
-	  env LEVEL=rsd_top $(OPENROAD) flow/top_finish.tcl
+	  "$(TOP)/6_3_eco.odb flow/top_finish.tcl flow/corner_report.tcl flow/one_corner.tcl flow/top_clock.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  sh -c 'env LEVEL=rsd_top $(OPENROAD) flow/top_finish.tcl && \
+	    env LEVEL=rsd_top CORNER=ss $(OPENROAD) flow/corner_report.tcl && \
+	    env LEVEL=rsd_top CORNER=ff $(OPENROAD) flow/corner_report.tcl'
 
 # The partition goes in as its routed GDS where there is one, and as its
 # abstract until then.
