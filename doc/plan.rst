@@ -357,9 +357,9 @@ Each channel's ``dec_*`` outputs pass through a port register, the channel's
 descrambler and a word assembler that packs eight bytes per 64-bit word,
 least significant byte first. A codeword is 26 words. Each channel has an
 output bank of 128 words, four codeword slots of 32 words. When a codeword's
-first word arrives and all four slots of its channel are taken, the whole
-codeword is dropped and counted. A slot is freed when its last word has been
-read.
+first beat arrives on ``dec_*`` and all four slots of its channel are taken,
+the whole codeword is dropped and counted. A slot is freed when the read of
+its last word is issued.
 
 ``host_reassembly`` serves the channels that hold a complete codeword in
 round-robin order, starting after the channel served last. The 26 words of a
@@ -469,8 +469,11 @@ only the ring node, its port registers at the west and east ends and the
 ring side of the crossings.
 
 Both sides of the partition boundary count their port delays from their own
-mean clock arrival, and both give inputs a minimum delay of 0 ps, so a
-partition clocked after the top's registers would lose hold at its inputs.
+mean clock arrival. The top gives its inputs a minimum delay of 0 ps. The
+partition gives its ``eq_*`` and ``scan_in*`` inputs -25 ps, which covers the
+derate of the top's clock tree ahead of them, and its other inputs 0 ps. A
+partition clocked after the top's registers would still lose hold at its
+inputs.
 Each partition is therefore clocked early, and the gap is limited by the
 45 ps that the ``eq_*`` budgets leave between them (500 ps in the partition,
 455 ps at the top). The clock targets are:
@@ -487,6 +490,8 @@ Each partition is therefore clocked early, and the gap is limited by the
        arrival at its registers in the routed and extracted partition, at SS
        and FF
      - within 5 ps either way
+   * - spread of the arrivals at the top's own registers and banks, at SS
+     - at most 60 ps
 
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. The RS stages are gated while idle, and so
@@ -547,8 +552,9 @@ The first synthesis gives 24,152 cells (3,169 um2) for the partition at
 P = 4 and 6,644 cells (2,374 um2, memories included) for the top's own logic,
 so the design holds 30,796 unique cells and about 103,000 placed. P = 4 is
 kept because it lies nearest the planned 24,000 cells a partition. The top's
-own logic is a third below the planned 10,000 cells, and its planned size is
-corrected to that figure.
+own logic of the frozen RTL synthesizes to 6,720 cells with every function in
+place, a third below the first estimate of 10,000 cells. Its planned size is
+therefore 6,720 cells, and no logic is added to reach the estimate.
 
 The partition core counts the cells and the three macros (1,073 um2 by their
 LEF outlines) at 54% starting utilization: (3,169 + 1,073) / 0.54 = 7,855 um2,
@@ -577,7 +583,7 @@ carry power. The partition grid has M1 and M2 rails and M5 and M6 straps,
 with its supply pins on M6. Because M6 and M8 both run east to west, the top
 joins the partitions' M6 pins to M8 through vertical M7 straps over the
 partitions and the band, and M9 lies above. A pair of M7 straps takes
-1.49 um of every 10.8 um, about 14% of the top's M7 tracks.
+1.49 um of every 5.4 um, about 28% of the top's M7 tracks.
 
 Outline at RTL freeze
 ---------------------
@@ -601,10 +607,14 @@ utilization in the partition are:
      - 132.68 x 62.37
      - 8,275.1
    * - ``rsd_top``
-     - 573.70 x 89.37
-     - 51,271.2
-     - 577.15 x 91.53
-     - 52,826.7
+     - 573.70 x 92.34
+     - 52,975.1
+     - 577.15 x 94.50
+     - 54,540.9
+
+The top's outline grew by 2.97 um after the freeze, for the south strip of
+three rows that holds the ``eq_*`` input buffers and their hold buffers,
+with the partitions' 2 um halo above it.
 
 Timing budgets
 --------------
@@ -628,7 +638,8 @@ Timing budgets
      - output delay 682 ps, 60% of the period
 
 Port delays count from the mean clock arrival at the registers. Every
-partition port is registered inside the partition.
+partition port but ``core_clk`` and ``scan_en`` is registered inside the
+partition.
 
 The riBM iteration is the longest loop. Clock to output, the discrepancy
 broadcast to 25 elements (about 400 loads), a GF(256) multiply, an add and
