@@ -19,13 +19,23 @@ set hold_target [dict get {rsd_channel 6 rsd_top 2} $level]
 # A pass may load the fast corner alone. The port budgets then count from
 # the register nearest the mean at that corner, as in sign-off, and not
 # from the one nearest it at both corners.
+#
+# Hold is judged at the corners in ECO_HOLD_CORNERS, all loaded ones
+# unless set: after a pass at the fast corner alone, the pass on both
+# judges hold at the slow one.
 set corners {ss ff}
 set input 6_2_detail_route
 set output 6_3_eco
-foreach {name variable} {ECO_CORNERS corners ECO_INPUT input ECO_OUTPUT output} {
+foreach {name variable} {ECO_CORNERS corners ECO_INPUT input ECO_OUTPUT output ECO_HOLD_CORNERS hold_corners} {
   if {[info exists ::env($name)]} {
     set $variable $::env($name)
   }
+}
+if {![info exists hold_corners]} {
+  set hold_corners $corners
+}
+proc hold_slack {} {
+  return [tcl::mathfunc::min {*}[lmap corner $::hold_corners {worst_slack -min -corner $corner}]]
 }
 if {$corners ne {ss ff}} {
   source [file join [file dirname [info script]] one_corner.tcl]
@@ -71,15 +81,15 @@ extract ${output}_before
 read_constraints
 report_pass ${output}_before
 set setup [worst_slack -max]
-set hold [worst_slack -min]
+set hold [hold_slack]
 # The fanout count crashes the timer with one corner loaded, and fanout
 # does not depend on the corner, so the pass on both counts it.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$corners eq {ss ff}} {
   incr electrical [sta::max_fanout_violation_count]
 }
-puts [format "eco: %s at %s, before: setup %.1f ps, hold %.1f ps; targets %s and %s ps; %d slew, capacitance and fanout misses" \
-  $input $corners $setup $hold $setup_target $hold_target $electrical]
+puts [format "eco: %s at %s, before: setup %.1f ps, hold %.1f ps at %s; targets %s and %s ps; %d slew, capacitance and fanout misses" \
+  $input $corners $setup $hold $hold_corners $setup_target $hold_target $electrical]
 
 if {$setup >= $setup_target && $hold >= $hold_target && !$electrical} {
   puts "eco: nothing to repair, the routed database goes on unchanged"
@@ -124,7 +134,7 @@ if {$electrical} {
 if {$setup < $setup_target} {
   repair_timing -setup -setup_margin $setup_target
 }
-if {[worst_slack -min] < $hold_target} {
+if {[hold_slack] < $hold_target} {
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
 }
 
@@ -144,48 +154,40 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# The wires of every net whose pins changed, moved or are new go, and the
-# router lays those nets again beside the kept ones.
-proc destroy_wires {nets} {
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
+# The nets whose pins changed, moved or are new.
 set touched {}
 dict for {name items} [net_pins $block] {
   if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-  lappend touched [$block findNet $name]
+  lappend touched $name
 }
 set signal_nets [lmap net [$block getNets] {
   expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net}
 }]
 puts "eco: [llength $touched] of [llength $signal_nets] nets changed"
-destroy_wires $touched
 global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
 
+# Every signal wire goes, and the whole design is routed again on its
+# guides. Given the kept wires of run B's top, the detailed router read
+# them as 198,643 markers by 60% of its first pass when only the 4 changed
+# nets had lost their wires and the others their guides, and as 282,581 by
+# 90% with all guides kept. Run B's first ECO stopped on a broken net so.
+foreach net $signal_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
 set_thread_count [dict get {rsd_channel 4 rsd_top 8} $level]
 set drc_report $reports/${output}_drc.rpt
-proc route {} {
-  set start [clock seconds]
-  set failed [catch {detailed_route -output_drc $::drc_report -drc_report_iter_step 10 -verbose 1} message]
-  set violations [expr {$failed ? -1 : [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $::drc_report]]]}]
-  puts [format "eco: detailed route in %d s, %s" [expr {[clock seconds] - $start}] \
-    [expr {$failed ? "stopped: $message" : "$violations violations left"}]]
-  return [expr {!$failed && !$violations && [design_is_routed]}]
+set start [clock seconds]
+detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
+puts [format "eco: detailed route in %d s, %d violations left" [expr {[clock seconds] - $start}] $violations]
+if {$violations} {
+  error "eco: $violations violations in $drc_report"
 }
-
-# Where the router stops on the kept wires, as on a pin left without
-# access (DRT-1231), every signal wire goes and the whole design is routed
-# again on its guides.
-if {![route]} {
-  puts "eco: the incremental route failed, so every net is routed again"
-  destroy_wires $signal_nets
-  if {![route]} {
-    error "eco: the full route failed, see $drc_report"
-  }
+if {![design_is_routed -verbose]} {
+  error "eco: some nets are not routed"
 }
 check_placement -verbose
 global_connect
@@ -195,5 +197,5 @@ check_supplies
 save_checkpoint $output
 extract ${output}_after
 report_pass $output
-puts [format "eco: after, setup %.1f ps, hold %.1f ps" [worst_slack -max] [worst_slack -min]]
+puts [format "eco: after, setup %.1f ps, hold %.1f ps, %.1f ps at %s" [worst_slack -max] [worst_slack -min] [hold_slack] $hold_corners]
 report_cells $output

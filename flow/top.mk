@@ -57,12 +57,13 @@ route-top: global-route-top
 	  env LEVEL=rsd_top $(OPENROAD) flow/top_detail_route.tcl
 
 # repair on the extracted route, if anything falls short: hold first with
-# the fast corner alone, as sign-off times it, then all with both corners
+# the fast corner alone, as sign-off times it, then the rest with both
+# corners, with hold judged at the slow one
 eco-top: route-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
 	  "$(TOP)/6_2_detail_route.odb flow/eco.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  sh -c 'env LEVEL=rsd_top ECO_CORNERS=ff ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
-	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl'
+	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) final-top "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_ff.spef $(TOP)/final.sdc" \
