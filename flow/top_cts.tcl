@@ -162,6 +162,88 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 report_balance $balance "after balancing"
+
+# port registers
+# Sign-off holds the registers on port paths to 5% of the period from the
+# mean. In run C the host port's registers came 56 ps before the top's mean
+# at the slow corner, against 56.8 ps allowed, and the last flop of chain 8
+# 86 ps. The registers that a port reaches through buffers alone and that
+# come more than 20 ps early get buffers at their own clock pins, those of
+# one leaf net together, one for each 20 ps of the gap to 10 ps early.
+proc port_registers {} {
+  set found {}
+  foreach port [$::block getBTerms] {
+    if {![regexp {^(eq_|host_|ring_in_|ring_out_|scan_in|scan_out)} [$port getName]]} continue
+    set input [expr {[$port getIoType] eq "INPUT"}]
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master]} {
+            dict set found [$inst getName] $inst
+          } elseif {[regexp {^(BUF|INV)} $master]} {
+            foreach other [$inst getITerms] {
+              if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [dict values $found]
+}
+
+proc pad_pins {name pins} {
+  set feed [[lindex $pins 0] getNet]
+  set buffer [odb::dbInst_create $::block $::delay_master $name]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [input_of $buffer] connect $feed
+  [output_of $buffer] connect $net
+  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+}
+
+set mean [lindex [measure ss] 0]
+set early {}
+foreach inst [port_registers] {
+  set iterm [$inst findITerm CLK]
+  if {[catch {arrival [get_pins "[$inst getName]/CLK"] ss} at]} continue
+  set offset [expr {$at - $mean}]
+  if {$offset < -20.0} {
+    dict lappend early [[$iterm getNet] getName] [list $iterm $offset]
+  }
+}
+set padded 0
+dict for {leaf members} $early {
+  set offset [average [lmap member $members {lindex $member 1}]]
+  set count [expr {max(1, int((-$offset - 10.0) / 20.0 + 0.5))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    pad_pins port_clock_pad_[incr padded] [lmap member $members {lindex $member 0}]
+  }
+}
+puts "clock: $padded buffers before [tcl::mathop::+ 0 {*}[lmap {leaf members} $early {llength $members}]] early port registers"
+if {$padded} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+report_balance $balance "after the port registers"
 close $balance
 puts [exec cat $reports/5_1_cts.balance.txt]
 

@@ -1,8 +1,17 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
+# The SDC takes the register nearest the mean clock arrival as the
+# reference of the port budgets, so it is read once the global routes give
+# the wires, as the ECO and sign-off read it after extraction. Read before
+# them, run C's route repaired hold to 12 ps that the fast corner alone
+# then read as -5.3 ps.
 set ::clock_tree_built 1
+rename read_constraints read_constraints_later
+proc read_constraints {} {}
 load_checkpoint 5_2_cts_repair
+rename read_constraints {}
+rename read_constraints_later read_constraints
 set_wire_rc -clock -layer M5
 
 # global route
@@ -12,6 +21,8 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/6_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+read_constraints
 report_closure 6_1_global_route_before_repair global_routing
 
 # repair on the routed wires, then the changed nets again
