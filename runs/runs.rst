@@ -180,5 +180,15 @@ memories.
      - 0
      - 1,644
      - ``423708a``
+   * - `top, run C <rsd_top-closure.rst>`_
+     - ``rsd_top``
+     - GDS, SIGNOFF FAIL (port skew)
+     - +70.0
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 1,526
+     - ``fd32041`` to ``ab39c2e``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

@@ -1,0 +1,196 @@
+Top closure (runs C and D)
+==========================
+
+Run B left ``rsd_top`` failing sign-off on static IR drop, port buffers,
+hold at FF and its record. Runs C and D rebuild the top from its floorplan
+on the routed partition of run B, which did not change. Both ran in the
+developer's build, not from a clean checkout, and both went through a whole
+``signoff run signoff/rsd_top.toml``. The stages of run C ran from the
+files of ``fd32041`` (floorplan), ``d70e262`` (placement), ``720ca21``
+(clock tree to detailed route) and ``ab39c2e`` (ECO and final). Because the
+make that ran them read ``flow/top.mk`` when it started, its ECO ran the two
+passes without ``ECO_HOLD_CORNERS`` and its final stage without the corner
+reports. Those were run by hand on run C's final database with the same
+scripts. Run D restarted from the clock tree on ``ae3c2dc``.
+
+Port buffers
+------------
+
+Run B's ``eq_*`` ports and the partitions' scan entries ran straight into
+partition pins (148 ports), because no row lay between the south edge and
+the partitions. The floorplan now keeps three rows along the south edge
+below the partitions' 2 um halo, so the partitions stand at y = 4.032 um and
+the die is 577.152 x 94.500 um (54,540.9 um2, inside the locked 52,300 to
+54,600 um2). Placement buffers every port, and a port whose buffer repair
+takes away (``ring_rst_n``, whose only cell stood 78 um off in run C's
+first placement) gets a new one at its pin. The floorplan check now holds
+the strip under every partition and a buffer within 15 um of every pin,
+and fails on the top without its strip (``make check-floorplan-top-fails``):
+
+::
+
+    MISS no row of the south strip runs under u_channel0
+    ...
+    ports without a buffer at the pin  0
+    floorplan check of rsd_top: every target met
+
+Sign-off's ``electrical:port_buffers`` passes in run C.
+
+Static IR drop
+--------------
+
+Run B's worst drop was at the partitions' current nodes: 2.22% on VDD at
+``u_channel1`` and 2.17% on VSS at ``u_channel0``. Each partition draws all
+its current through the M7 straps above it. On run B's placement, with each
+partition at 41.9 mW (26.9 mW and three memories at 5 mW) and the top's
+supply pins on M9 as the sources, the flow's drop analysis of four grids
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7, M8, M9 pitch (um)
+     - Worst drop at a partition (mV)
+   * - 10.8, 10.8, 21.6 (run B)
+     - 26.5
+   * - 5.4, 10.8, 21.6
+     - 17.4
+   * - 10.8, 10.8, 10.8
+     - 24.6
+   * - 5.4, 5.4, 10.8
+     - 13.0
+
+The last grid went in. M8 and M9 carry no signals, and the M7 straps take
+28% of its tracks. Sign-off's drop, run B against run C:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Run B, worst instances
+     - Run C, worst instances
+   * - VDD
+     - 2.22% ``u_channel1``, 2.13% ``u_channel0``, 1.78% ``u_channel3``
+     - 1.08% ``u_channel3``, 1.01% ``u_channel0``, 0.98% ``u_channel1``
+   * - VSS
+     - 2.17% ``u_channel0``, 1.97% ``u_channel1``, 1.91% ``u_channel3``
+     - 1.11% ``u_channel1``, 1.10% ``u_channel3``, 0.85% at two banks
+
+Clock tree
+----------
+
+In run B the top's registers spread from 415 to 584 ps at SS (169 ps), and
+hold repair placed 4,031 buffers. Several designs were tried at the clock
+stage, each on a placement of its run, with figures from the flow's
+placement estimate at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Top registers (ps)
+     - Partitions from the top's mean
+     - Outcome
+   * - stock tree builder (run B's)
+     - 412 to 602
+     - +14.6 ps (late)
+     - partitions outside the 45-to-0 ps window
+   * - own trunk of eight taps, local trees below each tap
+     - 346 to 587
+     - four partitions within 1.6 ps of each other
+     - spread worse; padding the early branches diverged (latest branch
+       593 ps, then 661 ps, and 1,173 buffers on one try) because each
+       buffer delayed its neighbours by more than the measured step
+   * - clock gates clustered in twos within 30 um, a buffer every 50 um
+     - 463 to 597
+     - -39.5 ps
+     - hold repair stopped at its 40% cap, 3,958 buffers, -12.9 ps left
+   * - stock tree, chains strung by clock gate, partitions on a trunk of
+       their own (run C)
+     - 432 to 628
+     - -22.0 to -23.0 ps
+     - 1,294 hold buffers after the tree, 1,836 at the end
+
+With the clustered tree, 447 of the 1,023 hold misses at FF after the tree
+were on scan paths, because the chains were strung by place and crossed
+between gated branches every few flops. Stringing each clock gate's flops in
+a row took hold repair after the stock tree from 2,224 to 1,214 buffers. The partitions' own trunk puts all four within 1.6 ps of each other
+after the tree. Once routed and extracted, run C's top registers spread from
+395 to 603 ps at SS (208 ps), which misses the 60 ps target, and the
+partitions stood -3.7 to -18.1 ps from the top's mean at SS and +6.3 to
+-7.3 ps at FF, so ``u_channel0`` lies 6.3 ps outside the window at FF.
+
+Sign-off failed run C on the registers of port paths: the last flop of
+chain 8 (``g_lane[3].u_word_assembler.write_data[0]_reg``) was clocked at
+395.9 ps against the 482.3 ps mean at SS, 86.4 ps against the 56.8 ps (5% of
+the period) allowed, and the host port's output registers stood 56 ps
+early. Run D gives each port register that comes more than 20 ps early
+buffers at its own clock pin.
+
+Hold, flow against sign-off
+---------------------------
+
+Run B's sign-off read -6.1 ps at FF from ``scan_in[8]`` where the flow read
++1.6 ps. The port budgets count from the register nearest the mean clock
+arrival, which the SDC picks when it is read. The flow read the SDC before
+the parasitics, so it picked ``g_lane[1].u_word_assembler.assembled[0]_reg``
+(282.4 ps at FF once extracted), where sign-off, which reads the SDC after
+extraction, picked ``g_lane[0].u_descrambler.port_data[14]_reg`` (270.6 ps).
+On run B's final database at FF alone, the flow's report gave +5.7 ps with
+the SDC read first and -6.1 ps, sign-off's figure, with it read after the
+SPEF. The ECO and the final corner reports now read the SDC after the
+parasitics, and the top's ECO repairs hold first with the fast corner alone.
+In run C that pass read -5.3 ps, added one hold buffer and left +2.3 ps;
+sign-off read +2.3 ps at FF in both modes. Run D's global route also reads
+the SDC after its routes, since run C's route had repaired to 12 ps of hold
+what the fast corner alone read as -5.3 ps.
+
+ECO
+---
+
+Repair at placement, at the clock tree and at global route now buffers nets
+longer than 100 um, as the ECO does, and run C's ECO found no long net. The
+ECO locks every unchanged cell while it legalizes, so only new cells move
+(2 of 10,514 nets changed in run C). An incremental detailed route did not
+work here. On run B's routed top with two hold buffers added, the router
+read the kept wires as 282,581 markers by 90% of its first pass, and as
+198,643 by 60% when the guides of the unchanged nets were cleared. So after
+any repair the ECO routes the whole design again: 2,014 s for run C's one
+hold buffer, with no violation left.
+
+Run C
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - floorplan
+     - die 577.152 x 94.500 um, strip of 3 rows, channels 10.746 um
+   * - placement
+     - flow estimate of drop 5.81% (VDD) and 6.00% (VSS) at the lumped
+       partition nodes at the abstract's default-activity power (11.76% and
+       11.68% in run B)
+   * - clock tree and repair
+     - setup +68.8 ps, hold +4.1 ps, 1,294 hold buffers
+   * - global route
+     - no overflow, setup +0.4 ps, hold +12.0 ps (two corners), 1,835 hold
+       buffers
+   * - detailed route
+     - 0 violations
+   * - ECO
+     - FF alone -5.3 to +2.3 ps after a whole reroute of 2,014 s; both
+       corners need nothing
+   * - final, one corner a session
+     - SS setup +70.0 ps, hold +23.9 ps; FF setup +270.8 ps, hold +2.3 ps
+
+``signoff run signoff/rsd_top.toml`` on run C: SIGNOFF FAIL, 25 checks
+passed. ``clocks`` failed on port skew (86.4 ps at SS and 64.8 ps at TT
+against 56.8 ps). ``ir``, ``slack``, ``electrical`` and ``record`` failed
+only on their pending rows, under which nothing failed any more. Setup
++70.0 ps, hold +2.3 ps, IR drop 1.11%, clock slew 44.4 ps, DRC and LVS
+clean, mutants 96.7%, power 139.6 mW at TT.
+
+Not run: ``make signoff`` from a clean checkout; the partition's stages,
+which were not rebuilt.
