@@ -2,22 +2,28 @@ buttonbush-rsd integration notes
 ================================
 
 ``rsd_top`` is delivered as one hard block, long and narrow, that holds four
-routed copies of the partition ``rsd_channel`` in a row along its south
-edge. The equalizer lies to the south and drives the chips of channel c
-straight into partition c. The host bridge lies to the north and takes one
+routed copies of the partition ``rsd_channel`` in a row above a strip of
+standard-cell rows along its south edge. The equalizer lies to the south
+and drives the chips of channel c into partition c through one buffer a bit
+in that strip. The host bridge lies to the north and takes one
 64-bit valid/ready stream from the centre of the north edge. The register
 ring runs through the block from west to east. Both levels route signals on
 M7 and below, and M8 and M9 carry power.
 
 The design is not signed off. The partition passes its whole sign-off. The
-top fails on static IR drop, on one hold endpoint, on its unbuffered ports
-and on its missing record row (see Known limits).
+top fails on the clock skew at its port registers, and on four rows of
+``signoff/pending`` under which nothing fails any more (see Known limits).
 
 Run B is ``make signoff`` from a clean checkout on the files of commit
 ``423708a``, followed by ``make handoff``, as the run record *make signoff
-from a clean checkout* describes. Every figure in these notes is from run B
-and names the file under ``build/`` that holds it. Figures that rest on the
-memories' typical-only Liberty view are marked as estimates.
+from a clean checkout* describes. Run C rebuilt the top alone from its
+floorplan to GDS, on run B's synthesized top and routed partition, and ran
+``signoff run signoff/rsd_top.toml`` on it, as the run record *Top closure
+(runs C and D)* describes. Run C ran in a working build, not from a clean
+checkout, and wrote no hand-off views. The partition's figures in these
+notes are from run B and the top's from run C, unless a figure names run B.
+Each figure names the file under ``build/`` that holds it. Figures that rest
+on the memories' typical-only Liberty view are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -30,26 +36,33 @@ Outline and placement
      - Core (um)
      - Placement
    * - ``rsd_top``
-     - 577.152 x 91.530
-     - 573.696 x 89.370
+     - 577.152 x 94.500
+     - 573.696 x 92.340
      - in the chip, with its south edge towards the equalizer
    * - ``rsd_channel``
      - 132.678 x 62.370
      - 130.518 x 60.210
      - ``u_channel0`` to ``u_channel3`` in ``rsd_top``, all R0, lower left
-       corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 1.152 um
+       corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 4.032 um
 
-The sizes come from ``build/signoff/*/report.json`` and the placements from
-``build/rsd_top/final.def`` (run B). The partitions stand 143.424 um apart,
-which leaves plain channels of 10.746 um between them. There are no rows
-beside or south of the partitions. The band along the north edge, 24.84 um
-high from y = 65.61 um, holds the top's rows and the four output banks
-(``fakeram7_128x64``). Each bank stands flush with the north core edge above
-the east half of its channel's partition, turned so that its pins face the
-host port, MY for channels 0 and 1 and R0 for channels 2 and 3. Their lower
-left corners lie at y = 68.736 um and x = 74.304, 217.728, 409.536 and
-552.960 um. ``flow/top_floorplan.tcl``
-and ``flow/channel_floorplan.tcl`` place them by query.
+The sizes come from ``build/signoff/*/report.json`` (the top's from run C,
+the partition's from run B) and the placements from
+``build/rsd_top/final.def`` (run C). The partitions stand 143.424 um apart,
+which leaves plain channels of 10.746 um between them, and no rows lie
+beside them. Below them, separated by their 2 um halo, a strip of three
+rows runs along the whole core from y = 1.08 to 1.89 um. It holds the 132
+input buffers of ``eq_*`` (``BUFx2_ASAP7_75t_L``), each under its own pin,
+and apart from them only taps and fill. The band along the north edge,
+24.84 um high from y = 68.58 um, holds the top's other rows and the four
+output banks (``fakeram7_128x64``). Its rows take the top's logic, the
+buffers of every other port and all 1,836 hold buffers. Each bank stands
+flush with the north core edge above the east half of its channel's
+partition, turned so that its pins face the host port, MY for channels 0
+and 1 and R0 for channels 2 and 3. Their lower left corners lie at
+y = 71.808 um and x = 74.304, 217.728, 409.536 and 552.960 um.
+``flow/top_floorplan.tcl`` and ``flow/channel_floorplan.tcl`` place them by
+query. Every signal port of the top meets a buffer before any other cell
+(sign-off's ``port_buffers`` item, run C).
 
 The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
 to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
@@ -65,14 +78,17 @@ along the west and east. ``flow/pin_order.tcl`` writes the pin order of
 each level from its final database as ``place_pin`` commands, edge by edge
 and from the west or south end of each edge. ``make handoff``
 (``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
-and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``.
+and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``. The top's positions
+below are read from run C's ``build/rsd_top/final.def``. The top's pin order
+file in ``build/handoff/`` is run B's, whose west and east pins lie 2.976 um
+lower.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, from the west or south end
-     - Position (um, run B)
+     - Position (um, run C)
    * - south
      - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
        ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
@@ -95,10 +111,10 @@ and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``.
    * - west
      - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[0]``
        to ``ring_in_data[31]``, 0.192 um apart
-     - y = 65.868 to 72.396
+     - y = 68.844 to 75.372
    * - east
      - ``ring_out_valid``, ``ring_out_data[0]`` to ``ring_out_data[31]``
-     - y = 65.868 to 72.012
+     - y = 68.844 to 74.988
 
 Within a channel's 32 bits the chips lie in the equalizer's order. Bits 15:0
 carry the earlier chip of the cycle, with I in bits 7:0 and Q in bits 15:8,
@@ -131,7 +147,7 @@ Clocks
      - the partitions, the top's data path and host port, the core side of
        the crossings, scan chains 0 to 9
    * - ``ring_clk``
-     - west edge, y = 65.868 um
+     - west edge, y = 68.844 um
      - 10 ns in both modes
      - the ring node and its port registers at the west and east ends, the
        ring side of the crossings, scan chain 10
@@ -171,26 +187,40 @@ Top clock structure
 ``flow/top_cts.tcl`` builds the top's trees and ``flow/top_clock.tcl``
 measures them. The tree builder (``clock_tree_synthesis``) uses
 ``BUFx12_ASAP7_75t_L`` alone, as root and as tree buffer, with sink
-clustering and balanced levels. The four partition clock pins, the output
-banks and the clock gates hang on its macro tree, and the few ungated top
-registers on its register tree. Clock wires are estimated as M5 and routed
-on M4 to M7. Clock wires longer than 50 um are then buffered
-(``repair_clock_nets -max_wire_length 50``), because the gated branches
-otherwise reached registers up to 120 um away with too much slew.
+clustering. The output banks and the clock gates hang on its macro tree,
+and the few ungated top registers on its register tree. Clock wires are
+estimated as M5 and routed on M4 to M7. Clock wires longer than 50 um are
+then buffered (``repair_clock_nets -max_wire_length 50``), because the
+gated branches otherwise reached registers up to 120 um away with too much
+slew.
+
+The four partition clock pins are then taken off the tree builder's tree,
+together with the buffers that led only to them, and get a trunk of their
+own from the ``core_clk`` port along the south edge of the band. One
+``BUFx12_ASAP7_75t_L`` under the port drives one halfway to each pair of
+partitions, and each of those drives one between the two clock pins of its
+pair, so that all four pins are reached through equal lengths. In run C the
+three levels stand at x = 288.576 um, at 217.296 and 360.072 um, and at
+144.720 and 431.568 um (``build/rsd_top/final.def``). On the tree builder's
+tree the partitions' registers had come from 41.8 ps before to 14.3 ps
+after the top's mean at SS, and on the trunk they came 112.2 to 113.9 ps
+before it (``build/rsd_top/reports/5_1_cts.balance.txt``, run C).
 
 The partitions are then balanced to the top. Each partition's registers
 must be clocked from 45 ps before to 0 ps after the mean arrival at the
 top's own registers and banks (specification, section Clocks and test). The
 script adds a ``BUFx12_ASAP7_75t_L`` in front of a partition's clock pin, at
-the south edge of the band, one a round for up to six rounds, until its
+the south edge of the band, one a round for up to eight rounds, until its
 registers lie within 12 ps of the top's mean at SS. A buffer that leaves the
 partition's registers less than 2 ps before the top's mean at FF is taken
-out again, because the ``eq_*`` nets run from the pins straight to the
-partitions and cannot take a hold buffer. The partition's register latency
-comes from ``build/abstract/rsd_channel_<corner>.latency_ps``. In run B the
-balance kept two delay buffers on ``u_channel1`` and one each on
-``u_channel2`` and ``u_channel3`` (``build/logs/cts-top.log``,
-``build/rsd_top/final.def``).
+out again, because the ``eq_*`` nets reach the partitions from their port
+buffers in the south strip and carry no hold buffer. The partition's
+register latency comes from ``build/abstract/rsd_channel_<corner>.latency_ps``.
+In run C the balance kept four delay buffers on each partition and took the
+fifth out again at FF. On the placement estimate that left the partitions'
+registers 22.0 to 23.0 ps before the top's mean at SS and 6.7 to 7.6 ps
+before it at FF (``build/logs/cts-top.log``, ``5_1_cts.balance.txt``). The
+routed figures are in the table below.
 
 Insertion delays
 ~~~~~~~~~~~~~~~~
@@ -200,7 +230,7 @@ a source latency of 0 and without port drivers. Their clock tree paths
 therefore run from the clock pin. The sign-off figures include a
 ``BUFx2_ASAP7_75t_L`` driving the clock port.
 
-Partition, run B:
+Partition, run B's routed database:
 
 .. list-table::
    :header-rows: 1
@@ -216,24 +246,27 @@ Partition, run B:
      - 155.6
      - ``build/abstract/rsd_channel_<corner>.latency_ps``
    * - model clock tree path, rising edge, min to max
-     - 189.7 to 238.5
-     - 114.1 to 147.2
-     - 141.4 to 180.1
-     - ``build/handoff/rsd_channel/rsd_channel_<corner>.lib``
+     - 192.8 to 224.3
+     - 116.8 to 134.8
+     - 144.2 to 167.1
+     - ``build/abstract/rsd_channel_<corner>.lib``
    * - mean clock arrival at the registers, port driven by a BUFx2
      - 231.9
      - 136.3
      - 170.7
      - ``build/signoff/rsd_channel/report.json``
 
-The middle of the model's range lies 5.56 ps after the measured register
-mean at SS and 4.85 ps at FF (``build/checks/run/targets.log``), against the
-specification's 5 ps either way. The top is balanced to the measured mean,
-not to the model.
+``flow/top_abstract.tcl`` states the model's insertion as the mean early
+and the mean late arrival over the registers, in place of the earliest and
+the latest register. The middle of the model's range then lies within
+0.1 ps of the measured register mean at every corner, against the
+specification's 5 ps either way. These are the models that run C's top was
+built and signed off on. The models in ``build/handoff/rsd_channel/`` were
+written in run B before that change and give 189.7 to 238.5 ps at SS and
+114.1 to 147.2 ps at FF, with middles 5.56 ps and 4.85 ps after the mean.
+The top is balanced to the measured mean, not to the model.
 
-Top, run B. These figures belong to the clock tree that
-``flow/top_cts.tcl`` built in run B and are replaced from each new routed
-top:
+Top, run C:
 
 .. list-table::
    :header-rows: 1
@@ -243,42 +276,39 @@ top:
      - FF
      - TT
      - File
-   * - ``core_clk`` model clock tree path, rising edge, min to max
-     - 378.7 to 560.2
-     - 231.8 to 344.3
-     - 285.2 to 422.2
-     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
-   * - ``ring_clk`` model clock tree path, rising edge, min to max
-     - 328.0 to 376.5
-     - 198.1 to 224.2
-     - 245.1 to 279.6
-     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
    * - ``core_clk`` mean arrival at the top's registers and banks, port
        driven by a BUFx2
-     - 486.7
-     - 290.1
-     - 361.2
+     - 482.3
+     - 287.6
+     - 358.1
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` arrival range at the top's 1,679 registers and banks
-     - 415.1 to 584.1
-     - 248.4 to 353.9
+     - 395.2 to 603.2
+     - 234.1 to 364.6
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - partitions' register mean less the top's mean
-     - -23.0 to -13.7
-     - -12.0 to -6.5
+     - -18.7 to -3.7
+     - -7.9 to +6.3
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - ``ring_clk`` mean arrival at the ring registers, port driven by a
        BUFx2
-     - 377.9
-     - 222.4
-     - 278.9
+     - 374.9
+     - 221.9
+     - 277.4
      - ``build/signoff/rsd_top/report.json``
 
-Sign-off in run B measured 52.1 ps of clock slew at TT and 42.3 ps of skew
-between port registers at the top, and 19.8 ps and 23.0 ps in the partition
-(``report.json``).
+Run C wrote no timing models of the top, so no model clock tree paths are
+given for it here. The models in ``build/handoff/rsd_top/`` are
+run B's and belong to the top without its south strip and with its earlier
+clock tree.
+
+Sign-off measured 44.4 ps of clock slew at TT at the top in run C, and
+19.8 ps in the partition in run B. The port registers of ``core_clk`` at the
+top lay up to 86.4 ps from the mean at SS in run C (see Known limits), and
+those of ``ring_clk`` up to 14.5 ps. In run B the partition's port
+registers lay up to 23.0 ps from its own mean (``report.json``).
 
 Port budgets
 ------------
@@ -289,10 +319,15 @@ the installed ``signoff`` command provides). An outside register is
 therefore taken to be clocked at the same time as the block's average
 register. The written SDC expresses this
 with ``-reference_pin`` on the register clock pin nearest that mean, which
-was ``g_lane[1].u_word_assembler.assembled[0]_reg/CLK`` for ``core_clk`` and
-``u_ring_node.node_data[17]_reg/CLK`` for ``ring_clk`` at the top, and
-``rs_first_reg/CLK`` in the partition (``build/handoff/*/*.sdc``, run B).
-Inputs are driven by a ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
+was ``cfg_mode[10]_reg/CLK`` for ``core_clk`` and ``ring_mode[0]_reg/CLK``
+for ``ring_clk`` at the top (``build/rsd_top/final.sdc``, run C), and
+``rs_first_reg/CLK`` in the partition
+(``build/handoff/rsd_channel/rsd_channel.sdc``, run B). Sign-off picks the
+nearest register again at each corner once the parasitics are read. In run
+C it took ``g_lane[0].u_word_assembler.fill_slot[0]_reg/CLK`` at SS and
+``g_lane[3].u_word_assembler.write_address[2]_reg/CLK`` at TT and FF for
+``core_clk`` (``build/signoff/rsd_top/timing/``). Inputs are driven by a
+``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
 
 Top (``constraints/rsd_top.sdc``, with the mode files ``rsd_top_func.sdc``
 and ``rsd_top_shift.sdc``):
@@ -387,84 +422,23 @@ top and matter to integration only through the hierarchical views:
      - 6,000 / 0
 
 The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of
-hold inside the partition, because those nets reach the partition from the
-top's pins or from the neighbouring partition with no row for a hold buffer,
-and the top's derate slows the capturing clock against the top's reference.
-The partition's ``eq_*`` budget of 500 ps is the top's 455 ps plus the short
-route from the top's pin. The derivation of the budgets is in the
-specification, section Timing budgets.
+hold inside the partition, because those nets reach the partition from a
+port buffer of the top or from the neighbouring partition without a hold
+buffer, and the top's derate slows the capturing clock against the top's
+reference. In run C every ``eq_*`` net runs from its buffer in the south
+strip straight to the partition pin, the 24 ``scan_in*`` nets between
+neighbouring partitions join partition pins alone, and ``scan_in[0]`` to
+``scan_in[7]`` reach ``u_channel0`` from their port buffers
+(``build/rsd_top/final.def``). The partition's ``eq_*`` budget of 500 ps is
+the top's 455 ps plus the short path from the top's pin through its buffer.
+The derivation of
+the budgets is in the specification, section Timing budgets.
 
 The top's timing models give the budgets at the pins, counted from the clock
-pin. A negative setup means that the data may arrive after the clock edge at
-the pin. Run B, ``build/handoff/rsd_top/rsd_top_<corner>.lib``, written in
-``func`` with ``scan_en`` free, ranges over the bits and both edges:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Arc
-     - SS (ps)
-     - FF (ps)
-   * - ``eq_data``
-     - setup / hold to ``core_clk``
-     - -275.9 to -233.9 / 277.5 to 310.4
-     - -183.1 to -166.1 / 185.7 to 209.4
-   * - ``eq_valid``
-     - setup / hold to ``core_clk``
-     - -267.2 to -250.9 / 291.4 to 301.3
-     - -176.0 to -169.1 / 187.2 to 200.7
-   * - ``host_ready``
-     - setup / hold to ``core_clk``
-     - -216.4 to -196.4 / 355.1 to 356.3
-     - -139.7 to -135.8 / 226.9 to 227.1
-   * - ``host_*`` outputs
-     - ``core_clk`` to output
-     - 589.5 to 842.5
-     - 345.0 to 460.3
-   * - ``ring_in_*``
-     - setup / hold to ``ring_clk``
-     - -164.5 to -65.8 / 96.2 to 202.2
-     - -94.2 to -31.1 / 52.4 to 115.7
-   * - ``ring_out_*``
-     - ``ring_clk`` to output
-     - 637.8 to 942.4
-     - 372.8 to 510.4
-   * - ``scan_in[0]`` to ``scan_in[9]``
-     - setup / hold to ``core_clk``
-     - -330.5 to -236.0 / 281.1 to 375.9
-     - -213.3 to -156.4 / 178.4 to 240.2
-   * - ``scan_in[10]``
-     - setup / hold to ``ring_clk``
-     - -141.8 to -141.5 / 171.8 to 188.1
-     - -77.0 to -70.1 / 93.5 to 99.1
-   * - ``scan_out[0]`` to ``scan_out[9]``
-     - ``core_clk`` to output
-     - 545.4 to 904.0
-     - 317.4 to 507.0
-   * - ``scan_out[10]``
-     - ``ring_clk`` to output
-     - 634.1 to 865.8
-     - 366.2 to 471.5
-   * - ``scan_en``
-     - setup / hold to ``core_clk``
-     - 219.6 to 225.8 / 389.6 to 406.4
-     - 118.2 to 140.3 / 240.2 to 250.5
-   * - ``scan_en``
-     - setup / hold to ``ring_clk``
-     - 67.3 to 84.2 / 269.8 to 292.1
-     - 17.2 to 25.5 / 162.6 to 171.7
-   * - ``core_rst_n``
-     - setup to ``core_clk``
-     - -420.2 to -416.8
-     - -260.5 to -257.5
-   * - ``ring_rst_n``
-     - setup to ``ring_clk``
-     - -191.8 to -181.4
-     - -105.3 to -103.1
-
-Paths that start or end at a memory are estimates in every figure above,
-because the memories have a typical view alone.
+pin. Run C wrote no timing models of the top, so its arcs at the pins are
+not given here. Those of run B's models in ``build/handoff/rsd_top/``
+belong to the top without its south strip, whose ``eq_*`` pins ran straight
+to the partitions.
 
 Resets
 ------
@@ -516,9 +490,16 @@ Scan is mux-D with ``SDFH`` flip-flops, full scan in both domains. Every
 chain stays within one clock domain, so there are no lockup latches, and no
 chain ends on a synchronizer's first stage. The clock gates take
 ``scan_en`` as their test enable and are open while it is high.
-``flow/scan_stitch.tcl`` stitches the chains by location during placement.
-Each partition has eight chains from its west edge to its east edge, and the
-top strings chain c through ``u_channel0`` to ``u_channel3`` in turn.
+``flow/scan_stitch.tcl`` stitches the partition's chains by location during
+placement. Each partition has eight chains from its west edge to its east
+edge, and the top strings chain c through ``u_channel0`` to ``u_channel3``
+in turn. At the top, ``flow/top_place.tcl`` sorts the core flip-flops from
+south to north and cuts them into chains 8 and 9, and the ring flip-flops
+form chain 10. Within a chain the flip-flops of one clock gate follow each
+other from west to east, and the gates and the ungated flip-flops follow in
+the order of their mean x. A chain strung by place alone crossed between
+gated branches every few flip-flops, and the clock skew between those
+branches became hold misses on the scan paths.
 
 .. list-table::
    :header-rows: 1
@@ -526,7 +507,7 @@ top strings chain c through ``u_channel0`` to ``u_channel3`` in turn.
    * - Chain
      - Ports
      - Clock
-     - Flip-flops (run B)
+     - Flip-flops
      - Path
    * - 0, 2, 5
      - ``scan_in[c]`` to ``scan_out[c]``
@@ -554,64 +535,77 @@ top strings chain c through ``u_channel0`` to ``u_channel3`` in turn.
      - 389
      - ring registers and the ring side of the crossings
 
-The lengths come from ``build/rsd_top/reports/scan_chains.txt`` and
-``build/rsd_channel/reports/scan_chains.txt``, which name every flip-flop in
-chain order. The scan flip-flop has an inverting output, so chains 8 and 10,
-of odd length, return the complement of the pattern shifted in.
+The lengths come from ``build/rsd_top/reports/scan_chains.txt`` (run C)
+and ``build/rsd_channel/reports/scan_chains.txt`` (run B), which name every
+flip-flop in chain order. In run C chain 8 runs from
+``g_lane[0].u_word_assembler.write_data[32]_reg`` to
+``g_lane[3].u_word_assembler.write_data[0]_reg``, chain 9 from
+``g_lane[0].u_word_assembler.assembled[5]_reg`` to
+``g_lane[3].u_word_assembler.assembled[31]_reg``, and chain 10 from
+``u_ring_node.node_data[3]_reg`` to ``ring_out_data[12]_reg``. The scan
+flip-flop has an inverting output, so chains 8 and 10, of odd length, return
+the complement of the pattern shifted in.
 
 Shifting runs at 10 ns on both clocks with ``scan_en`` high. ``scan_en`` is a
 static input in both sign-off modes and may change only while the clocks run
-at the shift period. Its setup and hold at the pins are in the table of
-Port budgets.
+at the shift period. Its setup and hold at the pins come from the top's
+timing models (see Port budgets).
 
 In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
 the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
-``scan_en`` high throughout, so capture was not simulated. Sign-off timed
-``shift`` mode at +3,679.3 ps of setup at SS at the top and +3,759.2 ps in
-the partition. No test patterns or fault coverage have been produced.
+``scan_en`` high throughout, so capture was not simulated. The shift
+through run C's chains, strung by clock gate, was not completed. Sign-off
+timed ``shift`` mode at +3,674.9 ps of setup at SS and +2.3 ps of hold at
+FF at the top in run C, and at +3,759.2 ps of setup in the partition in
+run B. No test patterns or fault coverage have been produced.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
-TT and 0.77 V at FF. Run B built the grids below from ``flow/top_pdn.tcl``
-and ``flow/channel_pdn.tcl`` of ``423708a``.
+TT and 0.77 V at FF. Run C built the top's grid below from
+``flow/top_pdn.tcl``, and run B the partition's from
+``flow/channel_pdn.tcl`` of ``423708a``.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - ``rsd_top``, run B
+     - ``rsd_top``, run C
      - ``rsd_channel``, run B
    * - M1, M2
-     - rails on the band's rows, 0.018 um
+     - rails on the rows of the strip and the band, 0.018 um
      - rails on every row, 0.018 um
    * - M5
-     - 0.12 um straps every 5.4 um, and every 2.7 um over the banks
+     - 0.12 um straps every 5.4 um over the strip and the band, and every
+       2.7 um over the banks
      - 0.12 um straps every 2.7 um, also over the memories
    * - M6
      - 0.288 um straps every 5.4 um
      - 0.16 um straps every 2.7 um, east to west, which are the partition's
        supply pins
    * - M7
-     - 0.544 um straps every 10.8 um, north to south over the whole die,
+     - 0.544 um straps every 5.4 um, north to south over the whole die,
        which join the partitions' M6 pins to M8
      -
    * - M8
-     - 1.6 um straps every 10.8 um
+     - 1.6 um straps every 5.4 um
      -
    * - M9
-     - 1.6 um straps every 21.6 um, north to south over the full height,
+     - 1.6 um straps every 10.8 um, north to south over the full height,
        which are the top's supply pins
      -
 
-The pitch is that of one net's straps. In run B's abstract
-(``build/handoff/rsd_top/rsd_top.lef``) the top has 27 ``VDD`` and 27 ``VSS``
-straps on M9, with ``VDD`` from x = 7.328 um to 568.928 um and each ``VSS``
-strap 2.4 um west of a ``VDD`` strap. The partition has 23 M6 pin shapes on
-each net (``build/signoff/rsd_channel/report.json``).
+The pitch is that of one net's straps. Each partition draws its whole
+current through the M7 straps above it, where the top's worst drop lies, so
+the M7, M8 and M9 pitches are half those of run B (10.8, 10.8 and 21.6 um).
+In run C (``build/rsd_top/final.def``) the top has 53 ``VDD`` and 53
+``VSS`` straps on M9, with the ``VDD`` straps centred from x = 8.128 um to
+569.728 um and each ``VSS`` strap 2.4 um west of a ``VDD`` strap. Each
+strap forms three pin shapes, 159 on each net. The partition has 23 M6 pin
+shapes on each net (``build/signoff/rsd_channel/report.json``, run B).
 
 The requirements allow 3% of static IR drop on each rail. The
 specification gives the partition 1.0% and the top 2.0%, because their drops
@@ -623,32 +617,33 @@ the nominal voltage to those straps.
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run B, TT, workload (estimate)
+   * - Figure, TT, workload (estimate)
      - ``VDD``
      - ``VSS``
      - File
-   * - partition static IR drop, limit 1.0%
+   * - partition static IR drop, limit 1.0% (run B)
      - 0.46% (3.24 mV)
      - 0.46% (3.23 mV)
      - ``build/signoff/rsd_channel/ir/*.log``
-   * - top static IR drop, limit 2.0%
-     - 2.22% (15.5 mV), open
-     - 2.17% (15.2 mV), open
+   * - top static IR drop, limit 2.0% (run C)
+     - 1.08% (7.53 mV), at ``u_channel3``
+     - 1.11% (7.75 mV), at ``u_channel1``
      - ``build/signoff/rsd_top/ir/*.log``
    * - sum of the two levels, limit 3%
-     - 2.68%
-     - 2.63%
+     - 1.54%
+     - 1.57%
      -
 
 The power behind these figures comes from the bench's ``workload`` run
 (11,856 ns) at TT with every SRAM macro counted at its Liberty power plus the
 specification's 5 mW. In run B a partition draws 26.9 mW, 22.5 mW of it in
-its three memories, and the whole top 139.5 mW, with each partition counted
-at its own 26.9 mW (``build/signoff/*/report.json``). At 0.70 V that is
-about 38 mA a partition and 199 mA for the block. The SS and FF power were
-not run, so no current is given for those corners. These figures are
-estimates, because the memories have a typical view alone and the activity
-comes from a simulation without cell delays, which leaves out glitch power.
+its three memories. In run C the whole top draws 139.6 mW, with each
+partition counted at its own 26.85 mW (``build/signoff/*/report.json``). At
+0.70 V that is about 38 mA a partition and 199 mA for the block. The SS and
+FF power were not run, so no current is given for those corners. These
+figures are estimates, because the memories have a typical view alone and
+the activity comes from a simulation without cell delays, which leaves out
+glitch power.
 
 What was run
 ------------
@@ -657,37 +652,46 @@ What was run
    :header-rows: 1
 
    * - Item
-     - Run B result
+     - Result
      - File
    * - ``signoff run signoff/rsd_channel.toml``
-     - SIGNOFF PASS, 28 passed; not applicable: lock, frozen, antenna,
-       rebuilt, levels, faults. Setup +107.4 ps (SS), hold +8.8 ps (FF).
+     - Run B: SIGNOFF PASS, 28 passed; not applicable: lock, frozen,
+       antenna, rebuilt, levels, faults. Setup +107.4 ps (SS), hold +8.8 ps
+       (FF).
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_top.toml``
-     - SIGNOFF FAIL, 25 passed; failed: ir, slack, electrical, record. Setup
-       +164.3 ps (SS), hold -6.1 ps (FF).
+     - Run C: SIGNOFF FAIL, 25 passed; failed: clocks, and ir, slack,
+       electrical and record on their rows of ``signoff/pending`` alone;
+       not applicable: frozen, antenna, rebuilt, faults. Setup +70.0 ps
+       (SS), hold +2.3 ps (FF), power 139.6 mW (TT, estimate), DRC and LVS
+       clean.
      - ``build/signoff/rsd_top/report.json``
    * - ``tests/run_checks.sh``
-     - 13 passed, 2 failed (flat timing and the targets check), every bad
-       input failing as it should
+     - Run B: 13 passed, 2 failed (flat timing and the targets check), every
+       bad input failing as it should. Not completed on run C.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
-     - setup +107.4 ps (``func``, SS). Hold across the partition boundary
-       +27.4 ps (SS) and +8.5 ps (FF), and -10.9 ps at FF on one endpoint
-       inside the top.
+     - Run B: setup +107.4 ps (``func``, SS). Hold across the partition
+       boundary +27.4 ps (SS) and +8.5 ps (FF), and -10.9 ps at FF on one
+       endpoint inside the top. Not run on run C.
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - pass at both levels
+     - Run B: pass at both levels. Not completed on run C's chains.
      - ``build/scan/*/shift.log``
    * - ``make handoff``
-     - the views of both levels written
+     - Run B: the views of both levels written. Not run on run C.
      - ``build/handoff/``
+
+The top's ECO in run C first repaired hold with the fast corner alone, as
+sign-off times it. That pass read -5.3 ps, changed 2 of the 10,514 signal
+nets and left +2.3 ps, and the pass on both corners that followed found
+nothing to repair (``build/logs/eco-top.log``).
 
 Sign-off left these out or judged them in part:
 
 * Power and IR drop were analysed at TT alone.
-* The DRC deck ran on 36 of the partition's 98 windows and 116 of the top's
-  580, as ``signoff`` samples them.
+* The DRC deck ran on 36 of the partition's 98 windows (run B) and 116 of
+  the top's 580 (run C), as ``signoff`` samples them.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, and no device was extracted. The memories are black
   boxes taken as their LEF pins in DRC and LVS.
@@ -695,7 +699,7 @@ Sign-off left these out or judged them in part:
   ``scan_out``.
 * The kit has no antenna rules.
 * The crossing check is structural and did not search ``shift`` mode.
-* ``lock`` was not applicable in the clean clone.
+* ``lock`` was not applicable in run B's clean clone. It passed in run C.
 * Nothing was timed at chip level, and no test patterns were generated.
 
 Estimates: every power, current and IR figure, and the timing of every path
@@ -706,47 +710,44 @@ power.
 Known limits
 ------------
 
-Each open item stands in ``signoff/pending`` with its figure.
-
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure, run B
+     - Figure, run C
      - Effect on integration
-   * - top static IR drop
-     - 2.22% on ``VDD`` at ``u_channel1`` and 2.17% on ``VSS`` at
-       ``u_channel0``, against 2.0% (estimate)
-     - the block's two levels still fit the 3% together, 2.68% on ``VDD``,
-       but the top's grid over the partitions needs denser or wider straps
-   * - unbuffered ports
-     - 148 ports (``eq_*``, ``eq_valid`` and the partitions' scan entries)
-       run straight into partition pins, because no row lies between the
-       south edge and the partitions
-     - the chip's drivers see the partition's pin and wire directly, and
-       those nets carry no hold buffer at the top
-   * - hold at the top
-     - -6.1 ps at FF in both modes from ``scan_in[8]`` to
-       ``g_lane[0].u_descrambler.port_data[0]_reg/SI``. The flow's own
-       constraints read +1.6 ps on the same layout.
-     - the scan input driver must hold ``scan_in[8]`` at least 6.1 ps longer
-       than the budget's minimum delay of 0 ps
-   * - flat timing
-     - hold -10.9 ps at FF in ``func`` on one endpoint inside the top, not
-       across a partition boundary
-     - Not known. The report names only the paths across the boundary, so
-       the endpoint was not read.
-   * - partition timing model
-     - the model's insertion delay lies 5.56 ps after the mean arrival at
-       the routed registers at SS, against 5 ps
-     - a chip that times the partition by its model sees its clock 5.56 ps
-       late at SS
-   * - record
-     - the top has no row in ``runs/signoff.csv``
+   * - clock skew at the port registers (sign-off's ``clocks``, failing)
+     - 86.4 ps at SS and 64.8 ps at TT against 56.8 ps (5% of the period),
+       at ``g_lane[3].u_word_assembler.write_data[0]_reg``, the last
+       flip-flop of chain 8, clocked at 395.9 ps against the 482.3 ps mean
+       at SS. Three of the 78 port registers of ``core_clk`` lie over the
+       limit at SS and one at TT, and the host port's registers lie about
+       56 ps early at SS. FF passes at 52.8 ps.
+     - The budgets assume port registers clocked near the mean.
+       ``scan_out[8]`` changes up to 86.4 ps earlier than that, and its
+       output hold is the top's smallest, +2.3 ps at FF. Every port still
+       meets its budget in sign-off.
+   * - spread of the clock at the top's own registers and banks
+     - 395.2 to 603.2 ps at SS (208.0 ps), against the specification's
+       60 ps
+     - None at the pins beyond the port registers above. The paths inside
+       the top meet setup and hold.
+   * - partitions' clock against the top's mean
+     - ``u_channel0`` 6.3 ps and ``u_channel1`` 2.7 ps after the top's mean
+       at FF, against the specification's window from 45 ps before to 0 ps
+       after it. At SS all four lie 3.7 to 18.7 ps before it.
+     - Hold on the partition's ``eq_*`` and ``scan_in*`` inputs rests on
+       the 25 ps that its -25 ps minimum delay keeps. Hold across the
+       partition boundary was not timed flat on run C.
+   * - rows of ``signoff/pending``
+     - The rows for IR drop, port buffers, hold at FF and the record name
+       run B's misses, none of which run C has. Sign-off fails a row under
+       which nothing fails.
      - none
 
-The top is routed to GDS and its hand-off views are complete, but it is not
-signed off.
+Run C's top is routed to GDS and meets every other limit of its sign-off,
+but it is not signed off, and its hand-off views were not written. Those
+in ``build/handoff/`` are run B's.
 
 Rebuilding the views
 --------------------
@@ -762,7 +763,9 @@ Each make stage is redone when the content of its inputs changes.
      - Result
    * - ``make -k signoff``
      - both levels from the RTL to GDS, ECO stages included, ``signoff run``
-       on both levels and then ``tests/run_checks.sh``, in some hours
+       on both levels and then ``tests/run_checks.sh``, in some hours. The
+       top's ECO repairs hold at FF alone first and then runs at both
+       corners.
    * - ``make handoff``
      - every hand-off view in ``build/handoff/``, building whatever is
        missing first
