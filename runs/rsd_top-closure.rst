@@ -117,8 +117,11 @@ between gated branches every few flops. Stringing each clock gate's flops in
 a row took hold repair after the stock tree from 2,224 to 1,214 buffers. The partitions' own trunk puts all four within 1.6 ps of each other
 after the tree. Once routed and extracted, run C's top registers spread from
 395 to 603 ps at SS (208 ps), which misses the 60 ps target, and the
-partitions stood -3.7 to -18.1 ps from the top's mean at SS and +6.3 to
--7.3 ps at FF, so ``u_channel0`` lies 6.3 ps outside the window at FF.
+partitions stood -3.7 to -18.7 ps from the top's mean at SS and +6.3 to
+-7.9 ps at FF, so ``u_channel0`` and ``u_channel1`` lie 6.3 and 2.7 ps
+outside the window at FF. The routed trunk came about 20 ps faster against
+the top's registers than the placement's estimate, on which the balance
+had left the partitions 6.7 to 7.6 ps ahead at FF.
 
 Sign-off failed run C on the registers of port paths: the last flop of
 chain 8 (``g_lane[3].u_word_assembler.write_data[0]_reg``) was clocked at
