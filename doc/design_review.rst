@@ -87,7 +87,8 @@ the run that now catches it or the reason that it changes no output.
      - 1.0% for the partition and 2.0% for the top, locked. The top's feed
        pitch follows from the first power figure.
      - ``signoff`` ir: the partition reads 0.46% (run B); the top read
-       2.21% on VDD (run A), over its 2.0%, which is open
+       2.22% on VDD in run B, and 1.11% in run C with its M7 to M9 pitches
+       halved
    * - R9
      - A 124 x 60 um partition core holds 3,120 um2 of cells and 1,073 um2 of
        macros at 56%, with no margin over 54%.
@@ -99,8 +100,9 @@ the run that now catches it or the reason that it changes no output.
        M6 pins only where they happened to lie over them.
      - medium
      - Vertical M7 straps over the partitions and the band join M6 to M8.
-     - ``signoff`` grid at the top passes (run A); the top's power-grid
-       stage stops on an open supply pin; the top's ir is open (R8)
+     - ``signoff`` grid at the top passes (runs A to C); the top's
+       power-grid stage stops on an open supply pin; the top's ir passes in
+       run C (R8)
    * - R11
      - At P = 4 a correction burst reads a word every cycle for 56 cycles
        while up to 28 bytes arrive. P = 3 divides neither 224 nor the word.
@@ -116,7 +118,8 @@ the run that now catches it or the reason that it changes no output.
      - ``scan_en`` is free in the flow's constraints and held only in the
        sign-off modes.
      - ``signoff`` timing in shift mode at the fast corner: the partition
-       passes (run B); the flow repairs hold with ``scan_en`` free
+       passes (run B) and the top passes (run C, +2.3 ps); the flow repairs
+       hold with ``scan_en`` free
    * - S1
      - The host stalls while channel 0 ends packet A and starts packet B.
        The last codeword of A and the first of B are dropped, and the host
