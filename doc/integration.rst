@@ -11,17 +11,21 @@ ring runs through the block from west to east. Both levels route signals on
 M7 and below, and M8 and M9 carry power.
 
 The design is not signed off. The partition passes its whole sign-off. The
-top fails on the clock skew at its port registers, and on four rows of
-``signoff/pending`` under which nothing fails any more (see Known limits).
+top fails on the clock skew at two of its port registers, and on two rows
+of ``signoff/pending`` under which nothing fails any more (see Known
+limits).
 
 Run B is ``make signoff`` from a clean checkout on the files of commit
 ``423708a``, followed by ``make handoff``, as the run record *make signoff
 from a clean checkout* describes. Run C rebuilt the top alone from its
 floorplan to GDS, on run B's synthesized top and routed partition, and ran
-``signoff run signoff/rsd_top.toml`` on it, as the run record *Top closure
-(runs C and D)* describes. Run C ran in a working build, not from a clean
-checkout, and wrote no hand-off views. The partition's figures in these
-notes are from run B and the top's from run C, unless a figure names run B.
+``signoff run signoff/rsd_top.toml`` on it. Run D restarted from run C's
+placement at the clock tree, with the clock tree and global route of commit
+``ae3c2dc``, ran to GDS and sign-off again, and wrote the top's hand-off
+views. Both are described in the run record *Top closure (runs C and D)*.
+Runs C and D ran in a working build, not from a clean checkout. The
+partition's figures in these notes are from run B and the top's from run D,
+unless a figure names another run.
 Each figure names the file under ``build/`` that holds it. Figures that rest
 on the memories' typical-only Liberty view are marked as estimates.
 
@@ -45,9 +49,9 @@ Outline and placement
      - ``u_channel0`` to ``u_channel3`` in ``rsd_top``, all R0, lower left
        corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 4.032 um
 
-The sizes come from ``build/signoff/*/report.json`` (the top's from run C,
+The sizes come from ``build/signoff/*/report.json`` (the top's from run D,
 the partition's from run B) and the placements from
-``build/rsd_top/final.def`` (run C). The partitions stand 143.424 um apart,
+``build/rsd_top/final.def`` (run D). The partitions stand 143.424 um apart,
 which leaves plain channels of 10.746 um between them, and no rows lie
 beside them. Below them, separated by their 2 um halo, a strip of three
 rows runs along the whole core from y = 1.08 to 1.89 um. It holds the 132
@@ -55,14 +59,14 @@ input buffers of ``eq_*`` (``BUFx2_ASAP7_75t_L``), each under its own pin,
 and apart from them only taps and fill. The band along the north edge,
 24.84 um high from y = 68.58 um, holds the top's other rows and the four
 output banks (``fakeram7_128x64``). Its rows take the top's logic, the
-buffers of every other port and all 1,836 hold buffers. Each bank stands
+buffers of every other port and all 1,908 hold buffers. Each bank stands
 flush with the north core edge above the east half of its channel's
 partition, turned so that its pins face the host port, MY for channels 0
 and 1 and R0 for channels 2 and 3. Their lower left corners lie at
 y = 71.808 um and x = 74.304, 217.728, 409.536 and 552.960 um.
 ``flow/top_floorplan.tcl`` and ``flow/channel_floorplan.tcl`` place them by
 query. Every signal port of the top meets a buffer before any other cell
-(sign-off's ``port_buffers`` item, run C).
+(sign-off's ``port_buffers`` item, run D).
 
 The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
 to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
@@ -79,16 +83,15 @@ each level from its final database as ``place_pin`` commands, edge by edge
 and from the west or south end of each edge. ``make handoff``
 (``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
 and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``. The top's positions
-below are read from run C's ``build/rsd_top/final.def``. The top's pin order
-file in ``build/handoff/`` is run B's, whose west and east pins lie 2.976 um
-lower.
+below are those of run D's ``rsd_top.pins.tcl`` and ``final.def``. Run D
+places every pin where run C did.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, from the west or south end
-     - Position (um, run C)
+     - Position (um, run D)
    * - south
      - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
        ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
@@ -199,12 +202,12 @@ together with the buffers that led only to them, and get a trunk of their
 own from the ``core_clk`` port along the south edge of the band. One
 ``BUFx12_ASAP7_75t_L`` under the port drives one halfway to each pair of
 partitions, and each of those drives one between the two clock pins of its
-pair, so that all four pins are reached through equal lengths. In run C the
+pair, so that all four pins are reached through equal lengths. In run D the
 three levels stand at x = 288.576 um, at 217.296 and 360.072 um, and at
 144.720 and 431.568 um (``build/rsd_top/final.def``). On the tree builder's
 tree the partitions' registers had come from 41.8 ps before to 14.3 ps
 after the top's mean at SS, and on the trunk they came 112.2 to 113.9 ps
-before it (``build/rsd_top/reports/5_1_cts.balance.txt``, run C).
+before it (``build/rsd_top/reports/5_1_cts.balance.txt``, run D).
 
 The partitions are then balanced to the top. Each partition's registers
 must be clocked from 45 ps before to 0 ps after the mean arrival at the
@@ -216,11 +219,25 @@ partition's registers less than 2 ps before the top's mean at FF is taken
 out again, because the ``eq_*`` nets reach the partitions from their port
 buffers in the south strip and carry no hold buffer. The partition's
 register latency comes from ``build/abstract/rsd_channel_<corner>.latency_ps``.
-In run C the balance kept four delay buffers on each partition and took the
-fifth out again at FF. On the placement estimate that left the partitions'
-registers 22.0 to 23.0 ps before the top's mean at SS and 6.7 to 7.6 ps
-before it at FF (``build/logs/cts-top.log``, ``5_1_cts.balance.txt``). The
-routed figures are in the table below.
+In run D, as in run C, the balance kept four delay buffers on each
+partition and took the fifth out again at FF. On the placement estimate
+that left the partitions' registers 22.0 to 23.0 ps before the top's mean at
+SS and 6.7 to 7.6 ps before it at FF (``build/logs/cts-top.log``,
+``5_1_cts.balance.txt``).
+
+Last, the port registers are moved towards the mean. A register that a port
+reaches through buffers and inverters alone, and that is clocked more than
+20 ps before the top's mean at SS, gets a ``BUFx12_ASAP7_75t_L`` at its
+clock pin for every 20 ps of its lead beyond 10 ps. Registers on one leaf
+net share their buffers. A late port register cannot be corrected this way.
+In run D 19 buffers went in front of 71 registers: two on each of the eight
+leaf nets of the 70 host output registers, at x = 279.7 to 293.0 um under
+the host port, and three in front of
+``g_lane[3].u_word_assembler.write_data[0]_reg``, the last flip-flop of scan
+chain 8, at x = 549.6 um. On the placement estimate this moved the top's
+mean at SS from 509.2 to 511.1 ps and left the partitions 24.0 to 24.9 ps
+before it at SS and 7.9 to 8.8 ps before it at FF. The routed figures are in
+the table below.
 
 Insertion delays
 ~~~~~~~~~~~~~~~~
@@ -260,13 +277,12 @@ Partition, run B's routed database:
 and the mean late arrival over the registers, in place of the earliest and
 the latest register. The middle of the model's range then lies within
 0.1 ps of the measured register mean at every corner, against the
-specification's 5 ps either way. These are the models that run C's top was
-built and signed off on. The models in ``build/handoff/rsd_channel/`` were
-written in run B before that change and give 189.7 to 238.5 ps at SS and
-114.1 to 147.2 ps at FF, with middles 5.56 ps and 4.85 ps after the mean.
-The top is balanced to the measured mean, not to the model.
+specification's 5 ps either way. These are the models that runs C and D of
+the top were built and signed off on, and ``make handoff`` copied them to
+``build/handoff/rsd_channel/`` in run D. The top is balanced to the measured
+mean, not to the model.
 
-Top, run C:
+Top, run D:
 
 .. list-table::
    :header-rows: 1
@@ -278,36 +294,46 @@ Top, run C:
      - File
    * - ``core_clk`` mean arrival at the top's registers and banks, port
        driven by a BUFx2
-     - 482.3
-     - 287.6
-     - 358.1
+     - 483.0
+     - 288.2
+     - 358.8
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` arrival range at the top's 1,679 registers and banks
-     - 395.2 to 603.2
-     - 234.1 to 364.6
+     - 397.3 to 600.8
+     - 235.5 to 364.0
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - partitions' register mean less the top's mean
-     - -18.7 to -3.7
-     - -7.9 to +6.3
+     - -21.5 to -3.1
+     - -10.3 to +6.1
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - ``ring_clk`` mean arrival at the ring registers, port driven by a
        BUFx2
-     - 374.9
-     - 221.9
-     - 277.4
+     - 375.7
+     - 222.1
+     - 277.7
      - ``build/signoff/rsd_top/report.json``
+   * - ``core_clk`` model clock tree path, rising edge, min to max
+     - 364.8 to 581.4
+     - 220.2 to 355.7
+     - 272.8 to 437.4
+     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
+   * - ``ring_clk`` model clock tree path, rising edge, min to max
+     - 331.6 to 368.9
+     - 201.3 to 221.8
+     - 248.5 to 275.3
+     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
 
-Run C wrote no timing models of the top, so no model clock tree paths are
-given for it here. The models in ``build/handoff/rsd_top/`` are
-run B's and belong to the top without its south strip and with its earlier
-clock tree.
+The top's models (``flow/top_views.tcl``) give the earliest and the latest
+register as written, without the restatement to the mean that the
+partition's models get, and without the port driver. Their ``core_clk``
+range is therefore 216.6 ps wide at SS.
 
-Sign-off measured 44.4 ps of clock slew at TT at the top in run C, and
+Sign-off measured 43.5 ps of clock slew at TT at the top in run D, and
 19.8 ps in the partition in run B. The port registers of ``core_clk`` at the
-top lay up to 86.4 ps from the mean at SS in run C (see Known limits), and
-those of ``ring_clk`` up to 14.5 ps. In run B the partition's port
+top lay up to 68.9 ps from the mean at SS in run D (see Known limits), and
+those of ``ring_clk`` up to 14.4 ps. In run B the partition's port
 registers lay up to 23.0 ps from its own mean (``report.json``).
 
 Port budgets
@@ -319,14 +345,15 @@ the installed ``signoff`` command provides). An outside register is
 therefore taken to be clocked at the same time as the block's average
 register. The written SDC expresses this
 with ``-reference_pin`` on the register clock pin nearest that mean, which
-was ``cfg_mode[10]_reg/CLK`` for ``core_clk`` and ``ring_mode[0]_reg/CLK``
-for ``ring_clk`` at the top (``build/rsd_top/final.sdc``, run C), and
+was ``beat_data[64]_reg/CLK`` for ``core_clk`` and ``ring_mode[0]_reg/CLK``
+for ``ring_clk`` at the top (``build/rsd_top/final.sdc``, run D), and
 ``rs_first_reg/CLK`` in the partition
 (``build/handoff/rsd_channel/rsd_channel.sdc``, run B). Sign-off picks the
 nearest register again at each corner once the parasitics are read. In run
-C it took ``g_lane[0].u_word_assembler.fill_slot[0]_reg/CLK`` at SS and
-``g_lane[3].u_word_assembler.write_address[2]_reg/CLK`` at TT and FF for
-``core_clk`` (``build/signoff/rsd_top/timing/``). Inputs are driven by a
+D it took ``g_lane[3].u_word_assembler.write_address[2]_reg/CLK`` at SS,
+``g_lane[3].u_word_assembler.write_address[4]_reg/CLK`` at TT and
+``u_counter_snapshot.snapshot[175]_reg/CLK`` at FF for ``core_clk``
+(``build/signoff/rsd_top/timing/*/*/effective.sdc``). Inputs are driven by a
 ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
 
 Top (``constraints/rsd_top.sdc``, with the mode files ``rsd_top_func.sdc``
@@ -425,7 +452,7 @@ The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of
 hold inside the partition, because those nets reach the partition from a
 port buffer of the top or from the neighbouring partition without a hold
 buffer, and the top's derate slows the capturing clock against the top's
-reference. In run C every ``eq_*`` net runs from its buffer in the south
+reference. In run D every ``eq_*`` net runs from its buffer in the south
 strip straight to the partition pin, the 24 ``scan_in*`` nets between
 neighbouring partitions join partition pins alone, and ``scan_in[0]`` to
 ``scan_in[7]`` reach ``u_channel0`` from their port buffers
@@ -434,11 +461,83 @@ the top's 455 ps plus the short path from the top's pin through its buffer.
 The derivation of
 the budgets is in the specification, section Timing budgets.
 
-The top's timing models give the budgets at the pins, counted from the clock
-pin. Run C wrote no timing models of the top, so its arcs at the pins are
-not given here. Those of run B's models in ``build/handoff/rsd_top/``
-belong to the top without its south strip, whose ``eq_*`` pins ran straight
-to the partitions.
+The top's timing models give the budgets at the pins, counted from the
+clock pin with the clock tree included and without the port driver. Run D's
+models (``build/handoff/rsd_top/rsd_top_<corner>.lib``) give the following
+worst arcs of each group. A negative setup means that the data may arrive
+after the clock edge at the pin. Outputs are given at the 4 fF load of the
+constraints. ``scan_en`` is timed as a data input, as in the flow's own
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - SS, setup / hold (ps)
+     - FF, setup / hold (ps)
+   * - ``eq_data``, ``eq_valid`` in
+     - ``core_clk``
+     - -218.1 / 300.9
+     - -158.6 / 209.5
+   * - ``host_ready`` in
+     - ``core_clk``
+     - -99.4 / 344.5
+     - -80.8 / 219.2
+   * - ``scan_in[0]`` to ``scan_in[9]`` in
+     - ``core_clk``
+     - -202.9 / 345.8
+     - -136.0 / 220.4
+   * - ``scan_en`` in
+     - ``core_clk``
+     - 184.3 / 405.6
+     - 129.5 / 242.0
+   * - ``scan_en`` in
+     - ``ring_clk``
+     - 156.3 / 229.5
+     - 60.1 / 139.1
+   * - ``ring_in_valid``, ``ring_in_data`` in
+     - ``ring_clk``
+     - -107.0 / 229.8
+     - -50.8 / 140.6
+   * - ``scan_in[10]`` in
+     - ``ring_clk``
+     - -170.5 / 214.4
+     - -97.6 / 123.1
+   * - ``core_rst_n`` in (setup only)
+     - ``core_clk``
+     - -419.0
+     - -257.2
+   * - ``ring_rst_n`` in (setup only)
+     - ``ring_clk``
+     - -87.0
+     - -52.4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - SS, clock to output at 4 fF, min to max (ps)
+     - FF, clock to output at 4 fF, min to max (ps)
+   * - ``host_*`` out
+     - ``core_clk``
+     - 563.9 to 612.0
+     - 330.4 to 359.3
+   * - ``scan_out[0]`` to ``scan_out[9]`` out
+     - ``core_clk``
+     - 580.3 to 712.2
+     - 336.6 to 423.1
+   * - ``ring_out_valid``, ``ring_out_data`` out
+     - ``ring_clk``
+     - 643.2 to 694.0
+     - 379.1 to 420.8
+   * - ``scan_out[10]`` out
+     - ``ring_clk``
+     - 637.4 to 643.3
+     - 374.6 to 379.6
+
+The output figures were interpolated from the models' load tables.
 
 Resets
 ------
@@ -535,9 +634,10 @@ branches became hold misses on the scan paths.
      - 389
      - ring registers and the ring side of the crossings
 
-The lengths come from ``build/rsd_top/reports/scan_chains.txt`` (run C)
-and ``build/rsd_channel/reports/scan_chains.txt`` (run B), which name every
-flip-flop in chain order. In run C chain 8 runs from
+The lengths come from ``build/rsd_top/reports/scan_chains.txt`` (run C's
+placement, which run D kept) and
+``build/rsd_channel/reports/scan_chains.txt`` (run B), which name every
+flip-flop in chain order. In runs C and D chain 8 runs from
 ``g_lane[0].u_word_assembler.write_data[32]_reg`` to
 ``g_lane[3].u_word_assembler.write_data[0]_reg``, chain 9 from
 ``g_lane[0].u_word_assembler.assembled[5]_reg`` to
@@ -556,24 +656,24 @@ the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
 ``scan_en`` high throughout, so capture was not simulated. The shift
-through run C's chains, strung by clock gate, was not completed. Sign-off
-timed ``shift`` mode at +3,674.9 ps of setup at SS and +2.3 ps of hold at
-FF at the top in run C, and at +3,759.2 ps of setup in the partition in
-run B. No test patterns or fault coverage have been produced.
+through the top's chains as strung by clock gate, in run D's routed
+netlist, was not completed. Sign-off timed ``shift`` mode at +3,673.8 ps of
+setup at SS and +1.6 ps of hold at FF at the top in run D, and at
++3,759.2 ps of setup in the partition in run B. No test patterns or fault coverage have been produced.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
 TT and 0.77 V at FF. Run C built the top's grid below from
-``flow/top_pdn.tcl``, and run B the partition's from
+``flow/top_pdn.tcl`` and run D kept it, and run B built the partition's from
 ``flow/channel_pdn.tcl`` of ``423708a``.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - ``rsd_top``, run C
+     - ``rsd_top``, run D
      - ``rsd_channel``, run B
    * - M1, M2
      - rails on the rows of the strip and the band, 0.018 um
@@ -601,7 +701,8 @@ TT and 0.77 V at FF. Run C built the top's grid below from
 The pitch is that of one net's straps. Each partition draws its whole
 current through the M7 straps above it, where the top's worst drop lies, so
 the M7, M8 and M9 pitches are half those of run B (10.8, 10.8 and 21.6 um).
-In run C (``build/rsd_top/final.def``) the top has 53 ``VDD`` and 53
+In run D (``build/rsd_top/final.def``, the same grid as run C's) the top
+has 53 ``VDD`` and 53
 ``VSS`` straps on M9, with the ``VDD`` straps centred from x = 8.128 um to
 569.728 um and each ``VSS`` strap 2.4 um west of a ``VDD`` strap. Each
 strap forms three pin shapes, 159 on each net. The partition has 23 M6 pin
@@ -625,7 +726,7 @@ the nominal voltage to those straps.
      - 0.46% (3.24 mV)
      - 0.46% (3.23 mV)
      - ``build/signoff/rsd_channel/ir/*.log``
-   * - top static IR drop, limit 2.0% (run C)
+   * - top static IR drop, limit 2.0% (run D)
      - 1.08% (7.53 mV), at ``u_channel3``
      - 1.11% (7.75 mV), at ``u_channel1``
      - ``build/signoff/rsd_top/ir/*.log``
@@ -637,7 +738,7 @@ the nominal voltage to those straps.
 The power behind these figures comes from the bench's ``workload`` run
 (11,856 ns) at TT with every SRAM macro counted at its Liberty power plus the
 specification's 5 mW. In run B a partition draws 26.9 mW, 22.5 mW of it in
-its three memories. In run C the whole top draws 139.6 mW, with each
+its three memories. In run D the whole top draws 139.6 mW, with each
 partition counted at its own 26.85 mW (``build/signoff/*/report.json``). At
 0.70 V that is about 38 mA a partition and 199 mA for the block. The SS and
 FF power were not run, so no current is given for those corners. These
@@ -660,38 +761,48 @@ What was run
        (FF).
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_top.toml``
-     - Run C: SIGNOFF FAIL, 25 passed; failed: clocks, and ir, slack,
-       electrical and record on their rows of ``signoff/pending`` alone;
-       not applicable: frozen, antenna, rebuilt, faults. Setup +70.0 ps
-       (SS), hold +2.3 ps (FF), power 139.6 mW (TT, estimate), DRC and LVS
-       clean.
+     - Run D: SIGNOFF FAIL, 28 passed; failed: clocks (port skew of
+       ``core_clk`` at SS in ``func``, and its pending row for TT) and
+       record (its pending row); not applicable: frozen, antenna, rebuilt,
+       faults. Setup +109.5 ps (SS), hold +1.6 ps (FF), power 139.6 mW
+       (TT, estimate), IR drop 1.11%, DRC and LVS clean.
      - ``build/signoff/rsd_top/report.json``
    * - ``tests/run_checks.sh``
      - Run B: 13 passed, 2 failed (flat timing and the targets check), every
-       bad input failing as it should. Not completed on run C.
+       bad input failing as it should. On run D the four-state reset check
+       of the final netlists, the search for the withdrawn shape and the
+       comparison with the pre-change design passed. The targets check last
+       judged run C's final database, and the scan shift and flat timing
+       were not completed on run D.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
      - Run B: setup +107.4 ps (``func``, SS). Hold across the partition
        boundary +27.4 ps (SS) and +8.5 ps (FF), and -10.9 ps at FF on one
-       endpoint inside the top. Not run on run C.
+       endpoint inside the top. On run D it failed because it ran before
+       the top was routed and found no extracted SPEF
+       (``build/checks/run/flat_timing.log``).
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - Run B: pass at both levels. Not completed on run C's chains.
+     - Run B: pass at both levels. On run D the partition's chains passed
+       again and the top's were not completed.
      - ``build/scan/*/shift.log``
    * - ``make handoff``
-     - Run B: the views of both levels written. Not run on run C.
+     - Run B: the views of both levels written. Run D: the top's views
+       written from its final database, and the partition's copied again
+       from run B's database with the restated models.
      - ``build/handoff/``
 
-The top's ECO in run C first repaired hold with the fast corner alone, as
-sign-off times it. That pass read -5.3 ps, changed 2 of the 10,514 signal
-nets and left +2.3 ps, and the pass on both corners that followed found
-nothing to repair (``build/logs/eco-top.log``).
+The top's ECO in run D first repaired hold with the fast corner alone, as
+sign-off times it. That pass read -1.9 ps, changed 2 of the 10,606 signal
+nets, routed the whole top again in 1,882 s and left +1.6 ps. The pass on
+both corners that followed read +106.0 ps of setup and +18.2 ps of hold at
+SS and found nothing to repair (``build/logs/eco-top.log``).
 
 Sign-off left these out or judged them in part:
 
 * Power and IR drop were analysed at TT alone.
 * The DRC deck ran on 36 of the partition's 98 windows (run B) and 116 of
-  the top's 580 (run C), as ``signoff`` samples them.
+  the top's 580 (run D), as ``signoff`` samples them.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, and no device was extracted. The memories are black
   boxes taken as their LEF pins in DRC and LVS.
@@ -699,7 +810,8 @@ Sign-off left these out or judged them in part:
   ``scan_out``.
 * The kit has no antenna rules.
 * The crossing check is structural and did not search ``shift`` mode.
-* ``lock`` was not applicable in run B's clean clone. It passed in run C.
+* ``lock`` was not applicable in run B's clean clone. It passed in runs C
+  and D.
 * Nothing was timed at chip level, and no test patterns were generated.
 
 Estimates: every power, current and IR figure, and the timing of every path
@@ -714,40 +826,43 @@ Known limits
    :header-rows: 1
 
    * - Item
-     - Figure, run C
+     - Figure, run D
      - Effect on integration
    * - clock skew at the port registers (sign-off's ``clocks``, failing)
-     - 86.4 ps at SS and 64.8 ps at TT against 56.8 ps (5% of the period),
-       at ``g_lane[3].u_word_assembler.write_data[0]_reg``, the last
-       flip-flop of chain 8, clocked at 395.9 ps against the 482.3 ps mean
-       at SS. Three of the 78 port registers of ``core_clk`` lie over the
-       limit at SS and one at TT, and the host port's registers lie about
-       56 ps early at SS. FF passes at 52.8 ps.
+     - 68.9 ps at SS against 56.8 ps (5% of the period), at
+       ``g_lane[0].u_word_assembler.write_data[32]_reg``, the first
+       flip-flop of chain 8, clocked at 551.9 ps against the 483.0 ps mean.
+       One more of the 78 port registers of ``core_clk`` lies over the
+       limit at SS. TT passes at 49.2 ps and FF at 38.0 ps. The early host
+       registers and the last flip-flop of chain 8, over the limit in run C
+       at up to 86.4 ps, now pass.
      - The budgets assume port registers clocked near the mean.
-       ``scan_out[8]`` changes up to 86.4 ps earlier than that, and its
-       output hold is the top's smallest, +2.3 ps at FF. Every port still
-       meets its budget in sign-off.
+       ``scan_in[8]`` is captured up to 68.9 ps later than that, so its
+       driver must hold the data longer. The top's models include this,
+       and every port still meets its budget in sign-off.
    * - spread of the clock at the top's own registers and banks
-     - 395.2 to 603.2 ps at SS (208.0 ps), against the specification's
-       60 ps
+     - 397.3 to 600.8 ps at SS (203.5 ps), against the specification's
+       60 ps (``7_final.balance.txt``). The targets check last judged run
+       C's 208.0 ps.
      - None at the pins beyond the port registers above. The paths inside
        the top meet setup and hold.
    * - partitions' clock against the top's mean
-     - ``u_channel0`` 6.3 ps and ``u_channel1`` 2.7 ps after the top's mean
+     - ``u_channel0`` 6.1 ps and ``u_channel1`` 5.4 ps after the top's mean
        at FF, against the specification's window from 45 ps before to 0 ps
-       after it. At SS all four lie 3.7 to 18.7 ps before it.
+       after it. At SS all four lie 3.1 to 21.5 ps before it. The west pair
+       is clocked about 18 ps later than the east pair at SS.
      - Hold on the partition's ``eq_*`` and ``scan_in*`` inputs rests on
        the 25 ps that its -25 ps minimum delay keeps. Hold across the
-       partition boundary was not timed flat on run C.
+       partition boundary was not timed flat on run D.
    * - rows of ``signoff/pending``
-     - The rows for IR drop, port buffers, hold at FF and the record name
-       run B's misses, none of which run C has. Sign-off fails a row under
+     - Run D's sign-off failed the row for port skew at TT and the record
+       row, because nothing failed under them. Sign-off fails a row under
        which nothing fails.
      - none
 
-Run C's top is routed to GDS and meets every other limit of its sign-off,
-but it is not signed off, and its hand-off views were not written. Those
-in ``build/handoff/`` are run B's.
+Run D's top is routed to GDS and meets every other limit of its sign-off,
+but it is not signed off. Its hand-off views are in
+``build/handoff/rsd_top/``.
 
 Rebuilding the views
 --------------------
