@@ -195,5 +195,53 @@ only on their pending rows, under which nothing failed any more. Setup
 +70.0 ps, hold +2.3 ps, IR drop 1.11%, clock slew 44.4 ps, DRC and LVS
 clean, mutants 96.7%, power 139.6 mW at TT.
 
+Run D
+-----
+
+Run D restarted from the clock tree on ``ae3c2dc``, with the make reading
+that commit's ``flow/top.mk``. The clock stage gave 71 port registers that
+came more than 20 ps early 19 buffers, and global route read the SDC after
+its routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - clock tree and repair
+     - setup +68.8 ps, hold +4.1 ps, 1,324 hold buffers
+   * - global route
+     - no overflow, setup +6.3 ps, hold +12.0 ps, 1,907 hold buffers
+   * - detailed route
+     - 0 violations after 1,989 s
+   * - ECO
+     - FF alone -1.9 ps, one hold buffer, whole reroute in 1,882 s, then
+       +1.6 ps; both corners: setup +106.0 ps, hold at SS +18.2 ps, nothing
+       to repair
+   * - final, one corner a session
+     - SS setup +107.8 ps, hold +20.0 ps; FF setup +274.4 ps, hold +1.6 ps
+
+Global route reading the SDC after its routes left 1.9 ps to repair at FF
+where run C had left 5.3 ps. Once routed, the west half of the partitions'
+trunk came about 18 ps later than the east half: ``u_channel0`` and
+``u_channel1`` stood -3.1 and -3.9 ps from the top's mean at SS and +6.1 and
++5.4 ps at FF, ``u_channel2`` and ``u_channel3`` -21.5 and -10.3 ps. The
+top's registers spread from 397.3 to 600.8 ps at SS (203.5 ps).
+
+``signoff run signoff/rsd_top.toml`` on run D: SIGNOFF FAIL, 28 checks
+passed. ``clocks`` failed on port skew at SS, and ``record`` only on its
+pending row. Setup +109.5 ps, hold +1.6 ps at FF in both modes (the flow's
+fast-corner report read +1.6 ps too), IR drop 1.07% on VDD and 1.11% on
+VSS, clock slew 43.5 ps, DRC and LVS clean, mutants 96.7%, power 139.6 mW at
+TT, 10,101 placed cells of 6,720 synthesized, 1,908 of them hold buffers.
+
+The early port registers now pass, and the miss has turned to a late one:
+the first flop of chain 8, ``g_lane[0].u_word_assembler.write_data[32]_reg``,
+is clocked at 551.9 ps against the 483.0 ps mean at SS (68.9 ps against
+56.8 ps), with one more of the 78 port registers over. Its clock gate's
+branch is the latest of the top's tree. A late port register cannot be
+padded, so the fix lies in the chains' ends: start and end each top chain
+on a flop whose branch lies near the mean, or balance the tree.
+
 Not run: ``make signoff`` from a clean checkout; the partition's stages,
 which were not rebuilt.

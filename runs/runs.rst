@@ -190,5 +190,15 @@ memories.
      - 0
      - 1,526
      - ``fd32041`` to ``ab39c2e``
+   * - `top, run D <rsd_top-closure.rst>`_
+     - ``rsd_top``
+     - GDS, SIGNOFF FAIL (port skew)
+     - +109.5
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 1,536
+     - ``ae3c2dc``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

@@ -15,16 +15,16 @@ shape.
 
 The pictures are drawn by `make pictures`: the partition from run B, the
 `make signoff` run from a clean checkout (`runs/make-signoff.rst`), and the
-top from run C (`runs/rsd_top-closure.rst`).
+top from run D (`runs/rsd_top-closure.rst`).
 
 **The design is not signed off.** The partition `rsd_channel` signs off:
 run B's `signoff run signoff/rsd_channel.toml` gave SIGNOFF PASS on the
 layout that `make signoff` built from a clean checkout. The top `rsd_top`
-was rebuilt from its floorplan in runs C and D on that partition. Run C's
-whole `signoff run signoff/rsd_top.toml` failed on the registers of port
-paths alone (port skew, 86.4 ps against 56.8 ps), besides pending rows under
-which nothing fails any more. Runs C and D ran in the developer's build, not
-from a clean checkout, and `make signoff` has not been run since run B.
+was rebuilt from its floorplan in runs C and D on that partition. Run D's
+whole `signoff run signoff/rsd_top.toml` passed 28 checks and failed on
+port skew alone (68.9 ps against 56.8 ps at SS), besides its record, which
+is written once the rest passes. Runs C and D ran in the developer's build,
+not from a clean checkout, and `make signoff` has not been run since run B.
 
 RTL freeze: the RTL is frozen at the sources of commit `8ae7ccf`. From then
 on an RTL change needs a reason from a report, a review finding or a failing
@@ -39,35 +39,36 @@ with the top's south strip of port-buffer rows, the outlines are:
 ## Targets and results
 
 Run B is `make signoff` from a clean checkout (`runs/make-signoff.rst`), on
-the files of `423708a`; the partition's figures are run B's. Run C is the
-top rebuilt from its floorplan in the developer's build on `fd32041` to
-`ab39c2e` (`runs/rsd_top-closure.rst`).
+the files of `423708a`; the partition's figures are run B's. Runs C and D
+are the top rebuilt in the developer's build, run C from its floorplan on
+`fd32041` to `ab39c2e`, run D from its clock tree on `ae3c2dc`
+(`runs/rsd_top-closure.rst`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | 1136 ps (880 MHz), slack >= 0 | partition +107.4 ps; top +70.0 ps; both routed and extracted, both modes | partition run B, `423708a`; top run C; `signoff run` |
-| Hold at SS and FF | slack >= 0 | partition +8.8 ps; top +2.3 ps at FF, which the flow's own fast-corner report also reads | partition run B; top run C; `signoff run` and `flow/corner_report.tcl` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | 1136 ps (880 MHz), slack >= 0 | partition +107.4 ps; top +109.5 ps; both routed and extracted, both modes | partition run B, `423708a`; top run D; `signoff run` |
+| Hold at SS and FF | slack >= 0 | partition +8.8 ps; top +1.6 ps at FF, which the flow's own fast-corner report also reads | partition run B; top run D; `signoff run` and `flow/corner_report.tcl` |
 | Hold and setup across the hierarchy (flat, four partition copies) | slack >= 0 | run B: setup +107.4 ps (SS), hold across the boundary +8.5 ps (FF); not yet run on run C's top | run B, `scripts/flat_timing.sh` |
-| Throughput per channel | 2 chips per cycle | 2.000 at both levels | run B and run C, `signoff` bench `workload` |
+| Throughput per channel | 2 chips per cycle | 2.000 at both levels | run B and run D, `signoff` bench `workload` |
 | RS latency, last byte in to last corrected byte out | 24 + 224/P = 80 at P = 4 | 78 (134 at P = 2, bound 136) | run B, `scripts/targets.sh` with the RS decoder bench, Verilator and Icarus |
 | Latency and throughput on the rebanked memories | unchanged | the same figures on the single-256x64 form | run C's checks, `tests/run_checks.sh` (`prechange_compare`) |
-| Cells | partition 24,000 planned; top 6,720 own (the frozen RTL at full function; first estimated at 10,000) | partition 24,149 synthesized, 25,511 placed; top 6,720 synthesized, 10,009 placed (1,836 of them hold buffers) | partition run B; top run C; `signoff` size and placement figures |
+| Cells | partition 24,000 planned; top 6,720 own (the frozen RTL at full function; first estimated at 10,000) | partition 24,149 synthesized, 25,511 placed; top 6,720 synthesized, 10,101 placed (1,908 of them hold buffers; 4,031 in run B) | partition run B; top run D; `signoff` size and placement figures |
 | Memories | 16, none 256x64 | 16 (3 per partition, 4 at the top); the withdrawn shape in no netlist, DEF, database or GDS | run C's checks, `tests/run_checks.sh` (`withdrawn_search`, and its bad inputs fail) |
 | Starting utilization, partition | 54% | 53.99% (4,242.8 of 7,858.5 um2) | run B, `scripts/targets.sh` |
-| Outline | the locked die areas | partition 8,275.1 um2 (8,190 to 8,360); top 54,540.9 um2 (52,300 to 54,600), 6.1:1 | `signoff` goals, run B and run C |
+| Outline | the locked die areas | partition 8,275.1 um2 (8,190 to 8,360); top 54,540.9 um2 (52,300 to 54,600), 6.1:1 | `signoff` goals, run B and run D |
 | Channels between partitions | at most 12 um | 10.75 um, all three | run C, `make check-floorplan-top` |
-| Port buffers | a buffer at every switching port | every top port buffered, within 15 um of its pin; the `eq_*` buffers in the south strip | run C, `signoff` electrical and `make check-floorplan-top` |
+| Port buffers | a buffer at every switching port | every top port buffered, within 15 um of its pin; the `eq_*` buffers in the south strip | run D, `signoff` electrical; run C, `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | 0% at both levels (all LVT) | run B, `scripts/targets.sh` |
 | Partition clocks against the top's | registers from 45 ps before to 0 ps after the top's mean, SS and FF | -18.7 to -3.7 ps at SS; -7.9 to +6.3 ps at FF, two partitions late, open | run C's checks, `scripts/targets.sh` |
 | Spread of the top's own registers | at most 60 ps at SS | 208.0 ps (395.2 to 603.2 ps), open | run C's checks, `scripts/targets.sh` |
 | Partition model insertion delay | within 5 ps of the routed partition's register mean | -0.0 ps at SS, 0.0 ps at FF | run C's checks, `scripts/targets.sh` |
-| Static IR drop | 1.0% partition, 2.0% top, 5 mW a memory | partition 0.46%; top 1.07% (VDD) and 1.11% (VSS) | partition run B; top run C; `signoff run` |
+| Static IR drop | 1.0% partition, 2.0% top, 5 mW a memory | partition 0.46%; top 1.07% (VDD) and 1.11% (VSS), from 2.22% and 2.17% in run B | partition run B; top run D; `signoff run` |
 | Scan | full scan, 8 chains a partition, every chain shifts | 8 chains a partition, 11 at the top, each gate's flops in a row; a pattern through every chain of the routed netlists | run C's checks, `scripts/scan_shift.sh` |
-| Layout | no marker, no open or short | partition and top: 0 router markers, DRC deck clean (at the top on 116 of 580 windows, as `signoff` samples), LVS clean | partition run B; top run C; `signoff run` |
-| Clocks | slew at most 60 ps at TT; port registers within 5% or 30 ps | partition 19.8 ps, port skew 23.0 ps; top 44.4 ps, port skew 86.4 ps at SS, open | partition run B; top run C; `signoff run` |
-| Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | partition run B; top run C; `signoff run` |
-| Power | | partition 26.9 mW, top 139.6 mW, at TT on the workload (estimates: the memories have a typical view alone) | partition run B; top run C; `signoff run` |
-| Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | partition 96.7%, top 96.7% of mutants; 100% lines and branches at both levels | partition `c7971c2`; top run C; `signoff run` |
+| Layout | no marker, no open or short | partition and top: 0 router markers, DRC deck clean (at the top on 116 of 580 windows, as `signoff` samples), LVS clean | partition run B; top run D; `signoff run` |
+| Clocks | slew at most 60 ps at TT; port registers within 5% or 30 ps | partition 19.8 ps, port skew 23.0 ps; top 43.5 ps, port skew 68.9 ps at SS, open | partition run B; top run D; `signoff run` |
+| Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | partition run B; top run D; `signoff run` |
+| Power | | partition 26.9 mW, top 139.6 mW, at TT on the workload (estimates: the memories have a typical view alone) | partition run B; top run D; `signoff run` |
+| Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | partition 96.7%, top 96.7% of mutants; 100% lines and branches at both levels | partition `c7971c2`; top run D; `signoff run` |
 | CI (`make test`) | about 20 minutes | 15 steps pass in 664 s, while an 8-thread route shared the 15 cores | clean clone of `ab39c2e` |
 
 ## What is closed and what is open
@@ -80,23 +81,26 @@ bench; the pre-change memory comparison; constraints of both levels in both
 modes; the whole flow of both levels from synthesis to GDS with scan, clock
 trees, ECO stages and hand-off views, from make; the partition's sign-off
 (SIGNOFF PASS in run B); at the top, the static IR drop, the port buffers
-and hold, which pass in run C; coverage and the mutant runs in CI.
+and hold, which pass in runs C and D; the flow's timing, which now reads the
+constraints after the parasitics and agrees with sign-off's hold at FF; the
+partition model's insertion delay; coverage and the mutant runs in CI.
 
 Open, with their figures in `signoff/pending`:
 
-- port skew at the top: in run C the last flop of chain 8 was clocked
-  86.4 ps before the mean at SS and the host port's registers 56 ps, against
-  56.8 ps allowed;
+- port skew at the top: run D gave early port registers clock buffers of
+  their own (run C's last flop of chain 8 was 86.4 ps early), and the first
+  flop of chain 8 is now 68.9 ps late at SS, against 56.8 ps allowed;
 - the top's row in `runs/signoff.csv`, written by a `--record` run once the
   rest passes;
-- the spread of the top's own registers, 208 ps at SS in run C against the
-  60 ps target, and two partitions after the top's mean at FF (+6.3 and
-  +2.7 ps); a designed trunk with padded branches did not converge
-  (`runs/rsd_top-closure.rst`);
+- the spread of the top's own registers, 203.5 ps at SS in run D against
+  the 60 ps target, and the two west partitions after the top's mean at FF
+  (+6.1 and +5.4 ps), since the west half of their trunk came about 18 ps
+  slower once routed; a designed trunk with padded branches did not
+  converge (`runs/rsd_top-closure.rst`);
 - flat timing across the hierarchy and the targets have not been judged on
   run C's top; run B's flat timing read -10.9 ps of hold on one endpoint
   inside the top;
-- the ECO routes the whole design again after any repair (2,014 s in run C),
+- the ECO routes the whole design again after any repair (1,882 s in run D),
   because the router read the kept wires as hundreds of thousands of
   markers;
 - mutant survivors: bit 14 of the top's counter snapshot needs 16,384
