@@ -655,9 +655,9 @@ In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
 the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
-``scan_en`` high throughout, so capture was not simulated. The shift
-through the top's chains as strung by clock gate, in run D's routed
-netlist, was not completed. Sign-off timed ``shift`` mode at +3,673.8 ps of
+``scan_en`` high throughout, so capture was not simulated. In run D the
+same check passed on the top's chains as strung by clock gate, in the routed
+netlist (764 s). Sign-off timed ``shift`` mode at +3,673.8 ps of
 setup at SS and +1.6 ps of hold at FF at the top in run D, and at
 +3,759.2 ps of setup in the partition in run B. No test patterns or fault coverage have been produced.
 
@@ -768,23 +768,21 @@ What was run
        (TT, estimate), IR drop 1.11%, DRC and LVS clean.
      - ``build/signoff/rsd_top/report.json``
    * - ``tests/run_checks.sh``
-     - Run B: 13 passed, 2 failed (flat timing and the targets check), every
-       bad input failing as it should. On run D the four-state reset check
-       of the final netlists, the search for the withdrawn shape and the
-       comparison with the pre-change design passed. The targets check last
-       judged run C's final database, and the scan shift and flat timing
-       were not completed on run D.
+     - Run D: 15 passed, 2 failed (flat timing and the targets check), every
+       bad input failing as it should. The four-state reset check of the
+       final netlists, the search for the withdrawn shape (hand-off views
+       included), the comparison with the pre-change design, the scan shift
+       and the top's floorplan check passed.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
-     - Run B: setup +107.4 ps (``func``, SS). Hold across the partition
-       boundary +27.4 ps (SS) and +8.5 ps (FF), and -10.9 ps at FF on one
-       endpoint inside the top. On run D it failed because it ran before
-       the top was routed and found no extracted SPEF
+     - Run D: setup +107.4 ps (``func``, SS); hold +21.8 ps at SS and
+       -3.9 ps at FF in both modes on one endpoint across the boundary,
+       ``u_channel3``'s ``dec_valid`` into
+       ``g_lane[3].u_descrambler.port_valid_reg/D``
        (``build/checks/run/flat_timing.log``).
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - Run B: pass at both levels. On run D the partition's chains passed
-       again and the top's were not completed.
+     - Run D: pass at both levels.
      - ``build/scan/*/shift.log``
    * - ``make handoff``
      - Run B: the views of both levels written. Run D: the top's views
@@ -842,8 +840,7 @@ Known limits
        and every port still meets its budget in sign-off.
    * - spread of the clock at the top's own registers and banks
      - 397.3 to 600.8 ps at SS (203.5 ps), against the specification's
-       60 ps (``7_final.balance.txt``). The targets check last judged run
-       C's 208.0 ps.
+       60 ps (``7_final.balance.txt`` and the targets check of run D).
      - None at the pins beyond the port registers above. The paths inside
        the top meet setup and hold.
    * - partitions' clock against the top's mean

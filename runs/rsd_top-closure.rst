@@ -225,7 +225,8 @@ Global route reading the SDC after its routes left 1.9 ps to repair at FF
 where run C had left 5.3 ps. Once routed, the west half of the partitions'
 trunk came about 18 ps later than the east half: ``u_channel0`` and
 ``u_channel1`` stood -3.1 and -3.9 ps from the top's mean at SS and +6.1 and
-+5.4 ps at FF, ``u_channel2`` and ``u_channel3`` -21.5 and -10.3 ps. The
++5.4 ps at FF, and ``u_channel2`` and ``u_channel3`` -21.5 and -21.4 ps at
+SS and -10.3 and -10.2 ps at FF. The
 top's registers spread from 397.3 to 600.8 ps at SS (203.5 ps).
 
 ``signoff run signoff/rsd_top.toml`` on run D: SIGNOFF FAIL, 28 checks
@@ -242,6 +243,18 @@ is clocked at 551.9 ps against the 483.0 ps mean at SS (68.9 ps against
 branch is the latest of the top's tree. A late port register cannot be
 padded, so the fix lies in the chains' ends: start and end each top chain
 on a flop whose branch lies near the mean, or balance the tree.
+
+``tests/run_checks.sh`` on run D: 15 passed and 2 failed, every bad input
+failing as it should. Flat timing across the hierarchy read setup +107.4 ps
+at SS and hold -3.9 ps at FF in both modes on one boundary endpoint,
+``u_channel3``'s ``dec_valid`` into
+``g_lane[3].u_descrambler.port_valid_reg/D``, where the top's sign-off with
+the partition's model read +1.6 ps at worst. The targets check failed on the
+register spread (203.5 ps) and on ``u_channel0`` and ``u_channel1`` at FF
+(+6.1 and +5.4 ps); the model's insertion delay passed (-0.0 and 0.0 ps).
+The scan shift through every chain of the routed netlists, the four-state
+reset check, the withdrawn-shape search over the build and the hand-off
+views, the pre-change comparison and the top's floorplan check passed.
 
 Not run: ``make signoff`` from a clean checkout; the partition's stages,
 which were not rebuilt.

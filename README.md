@@ -23,8 +23,10 @@ layout that `make signoff` built from a clean checkout. The top `rsd_top`
 was rebuilt from its floorplan in runs C and D on that partition. Run D's
 whole `signoff run signoff/rsd_top.toml` passed 28 checks and failed on
 port skew alone (68.9 ps against 56.8 ps at SS), besides its record, which
-is written once the rest passes. Runs C and D ran in the developer's build,
-not from a clean checkout, and `make signoff` has not been run since run B.
+is written once the rest passes. The project's own checks on run D pass
+but for flat timing (-3.9 ps of hold at FF on one boundary endpoint) and
+the clock targets. Runs C and D ran in the developer's build, not from a
+clean checkout, and `make signoff` has not been run since run B.
 
 RTL freeze: the RTL is frozen at the sources of commit `8ae7ccf`. From then
 on an RTL change needs a reason from a report, a review finding or a failing
@@ -48,22 +50,22 @@ are the top rebuilt in the developer's build, run C from its floorplan on
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | 1136 ps (880 MHz), slack >= 0 | partition +107.4 ps; top +109.5 ps; both routed and extracted, both modes | partition run B, `423708a`; top run D; `signoff run` |
 | Hold at SS and FF | slack >= 0 | partition +8.8 ps; top +1.6 ps at FF, which the flow's own fast-corner report also reads | partition run B; top run D; `signoff run` and `flow/corner_report.tcl` |
-| Hold and setup across the hierarchy (flat, four partition copies) | slack >= 0 | run B: setup +107.4 ps (SS), hold across the boundary +8.5 ps (FF); not yet run on run C's top | run B, `scripts/flat_timing.sh` |
+| Hold and setup across the hierarchy (flat, four partition copies) | slack >= 0 | setup +107.4 ps (SS); hold +21.8 ps at SS and -3.9 ps at FF on one boundary endpoint (`u_channel3` `dec_valid` into the top's port register), open | run D's checks, `scripts/flat_timing.sh` |
 | Throughput per channel | 2 chips per cycle | 2.000 at both levels | run B and run D, `signoff` bench `workload` |
 | RS latency, last byte in to last corrected byte out | 24 + 224/P = 80 at P = 4 | 78 (134 at P = 2, bound 136) | run B, `scripts/targets.sh` with the RS decoder bench, Verilator and Icarus |
-| Latency and throughput on the rebanked memories | unchanged | the same figures on the single-256x64 form | run C's checks, `tests/run_checks.sh` (`prechange_compare`) |
+| Latency and throughput on the rebanked memories | unchanged | the same figures on the single-256x64 form | run D's checks, `tests/run_checks.sh` (`prechange_compare`) |
 | Cells | partition 24,000 planned; top 6,720 own (the frozen RTL at full function; first estimated at 10,000) | partition 24,149 synthesized, 25,511 placed; top 6,720 synthesized, 10,101 placed (1,908 of them hold buffers; 4,031 in run B) | partition run B; top run D; `signoff` size and placement figures |
-| Memories | 16, none 256x64 | 16 (3 per partition, 4 at the top); the withdrawn shape in no netlist, DEF, database or GDS | run C's checks, `tests/run_checks.sh` (`withdrawn_search`, and its bad inputs fail) |
+| Memories | 16, none 256x64 | 16 (3 per partition, 4 at the top); the withdrawn shape in no netlist, DEF, database or GDS, the hand-off views included | run D's checks, `tests/run_checks.sh` (`withdrawn_search`, and its bad inputs fail) |
 | Starting utilization, partition | 54% | 53.99% (4,242.8 of 7,858.5 um2) | run B, `scripts/targets.sh` |
 | Outline | the locked die areas | partition 8,275.1 um2 (8,190 to 8,360); top 54,540.9 um2 (52,300 to 54,600), 6.1:1 | `signoff` goals, run B and run D |
-| Channels between partitions | at most 12 um | 10.75 um, all three | run C, `make check-floorplan-top` |
-| Port buffers | a buffer at every switching port | every top port buffered, within 15 um of its pin; the `eq_*` buffers in the south strip | run D, `signoff` electrical; run C, `make check-floorplan-top` |
+| Channels between partitions | at most 12 um | 10.75 um, all three | run D's checks, `make check-floorplan-top` |
+| Port buffers | a buffer at every switching port | every top port buffered, within 15 um of its pin; the `eq_*` buffers in the south strip | run D, `signoff` electrical and `make check-floorplan-top` |
 | SLVT share | at most 35% of cells | 0% at both levels (all LVT) | run B, `scripts/targets.sh` |
-| Partition clocks against the top's | registers from 45 ps before to 0 ps after the top's mean, SS and FF | -18.7 to -3.7 ps at SS; -7.9 to +6.3 ps at FF, two partitions late, open | run C's checks, `scripts/targets.sh` |
-| Spread of the top's own registers | at most 60 ps at SS | 208.0 ps (395.2 to 603.2 ps), open | run C's checks, `scripts/targets.sh` |
-| Partition model insertion delay | within 5 ps of the routed partition's register mean | -0.0 ps at SS, 0.0 ps at FF | run C's checks, `scripts/targets.sh` |
+| Partition clocks against the top's | registers from 45 ps before to 0 ps after the top's mean, SS and FF | -21.5 to -3.1 ps at SS; -10.3 to +6.1 ps at FF, two partitions late, open | run D's checks, `scripts/targets.sh` |
+| Spread of the top's own registers | at most 60 ps at SS | 203.5 ps (397.3 to 600.8 ps), open | run D's checks, `scripts/targets.sh` |
+| Partition model insertion delay | within 5 ps of the routed partition's register mean | -0.0 ps at SS, 0.0 ps at FF | run D's checks, `scripts/targets.sh` |
 | Static IR drop | 1.0% partition, 2.0% top, 5 mW a memory | partition 0.46%; top 1.07% (VDD) and 1.11% (VSS), from 2.22% and 2.17% in run B | partition run B; top run D; `signoff run` |
-| Scan | full scan, 8 chains a partition, every chain shifts | 8 chains a partition, 11 at the top, each gate's flops in a row; a pattern through every chain of the routed netlists | run C's checks, `scripts/scan_shift.sh` |
+| Scan | full scan, 8 chains a partition, every chain shifts | 8 chains a partition, 11 at the top, each gate's flops in a row; a pattern through every chain of the routed netlists | run D's checks, `scripts/scan_shift.sh` |
 | Layout | no marker, no open or short | partition and top: 0 router markers, DRC deck clean (at the top on 116 of 580 windows, as `signoff` samples), LVS clean | partition run B; top run D; `signoff run` |
 | Clocks | slew at most 60 ps at TT; port registers within 5% or 30 ps | partition 19.8 ps, port skew 23.0 ps; top 43.5 ps, port skew 68.9 ps at SS, open | partition run B; top run D; `signoff run` |
 | Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | partition run B; top run D; `signoff run` |
@@ -97,9 +99,10 @@ Open, with their figures in `signoff/pending`:
   (+6.1 and +5.4 ps), since the west half of their trunk came about 18 ps
   slower once routed; a designed trunk with padded branches did not
   converge (`runs/rsd_top-closure.rst`);
-- flat timing across the hierarchy and the targets have not been judged on
-  run C's top; run B's flat timing read -10.9 ps of hold on one endpoint
-  inside the top;
+- flat timing across the hierarchy reads -3.9 ps of hold at FF on one
+  boundary endpoint (`u_channel3`'s `dec_valid` into the top's port
+  register) in run D, where the top's sign-off with the partition's model
+  reads +1.6 ps at worst;
 - the ECO routes the whole design again after any repair (1,882 s in run D),
   because the router read the kept wires as hundreds of thousands of
   markers;
