@@ -71,7 +71,7 @@ are the top rebuilt in the developer's build, run C from its floorplan on
 | Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | partition run B; top run D; `signoff run` |
 | Power | | partition 26.9 mW, top 139.6 mW, at TT on the workload (estimates: the memories have a typical view alone) | partition run B; top run D; `signoff run` |
 | Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | partition 96.7%, top 96.7% of mutants; 100% lines and branches at both levels | partition `c7971c2`; top run D; `signoff run` |
-| CI (`make test`) | about 20 minutes | 15 steps pass in 664 s, while an 8-thread route shared the 15 cores | clean clone of `ab39c2e` |
+| CI (`make test`) | about 20 minutes | 15 steps pass in 503 s with an empty `HOME` on an idle machine (664 s on `ab39c2e` while an 8-thread route shared the 15 cores) | clean clone of `7414f1b` |
 
 ## What is closed and what is open
 
