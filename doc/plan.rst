@@ -493,6 +493,85 @@ Each partition is therefore clocked early, and the gap is limited by the
    * - spread of the arrivals at the top's own registers and banks, at SS
      - at most 60 ps
 
+Clock distribution of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock targets cover the sinks of ``core_clk`` alone. ``ring_clk`` enters
+at the west end and gets the tree builder's own tree, with its 5 ns port
+budgets. For ``core_clk`` the tree builder is run first and its subtrees
+below the clock gates are kept. It hangs the gates on a tree of its own and
+leaves the registers that no gate drives 15 to 22 buffers deep, so the top
+replaces everything above the gates and above the ungated leaf drivers with
+a trunk of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Design
+   * - trunk
+     - a one-dimensional H-tree along the middle row of the band, from a
+       ``BUFx12`` at the ``core_clk`` pin at the band's centre, splitting
+       in two at each level to 8 taps 71.7 um apart; every tap is reached
+       through seven ``BUFx12`` and 251 um of wire, with a repeater wherever
+       a stretch exceeds 60 um
+   * - taps
+     - each clock gate that ``core_clk`` feeds, each leaf driver above an
+       ungated register and each output bank's driver joins the nearest tap,
+       at most 36 um away along the band; a tap drives at most 20 loads
+       (the two centre taps carry the descramblers, the reassembly and the
+       host registers), and a tap left without a load is removed
+   * - partitions
+     - their own trunk from the ``core_clk`` pin along the band's second row
+       (a buffer at the centre, one halfway to each pair and one midway
+       between the two pins of each pair), then one ``BUFx12`` at a
+       partition pin for each round in which its registers are more than
+       12 ps before the top's mean at SS, taken out again if it leaves them
+       less than 2 ps before the mean at FF
+   * - gate branches
+     - as built by the tree builder below each gate; a gate gets a chain of
+       ``BUFx2`` at its clock pin that brings its latest leaf to the target
+   * - leaves
+     - every leaf (the registers on one clock net) more than 8 ps before the
+       target gets a chain of ``BUFx2`` ahead of its driver, one for each
+       full 25 ps of the gap and at least one, in rounds until none is
+       early; where the driver is a gate or also feeds a buffer or a gate,
+       a ``BUFx4`` chain goes between the driver and the leaf's registers
+   * - banks
+     - balanced like a leaf to 30 ps before the target, because their write
+       data inputs need about 50 ps of hold and the registers that launch
+       them have setup to spare
+   * - layers
+     - clock nets on M4 to M7, estimated as M5 at the clock stage
+   * - balance on the route
+     - after detailed routing, two passes, each on the parasitics extracted
+       from the routed wires in a session of its own: the target is then the
+       latest routed leaf, every leaf and bank is padded as above, a
+       partition more than 40 ps early at SS and more than 10 ps early at FF
+       gets a ``BUFx12`` at its pin, and a partition after the top's mean at
+       either corner gives back the ``BUFx12`` that the clock stage put at
+       its pin; only the nets that changed, and the nets of the cells beside
+       each new cell, are routed again
+
+The target is the latest leaf on the trunk at SS, so the balance only adds
+delay, and a leaf that ends after the target never becomes a new target at
+the clock stage. The insertion delay that the balance adds stays inside the
+top's register window, which the partitions bound from below: their
+registers come 222 ps after their pins at SS, and their own trunk reaches
+the pins at about 190 ps. The spread is judged at SS and the FF spread is
+reported beside it.
+
+The route-stage balance exists because neither the clock stage's estimate
+nor the global route predicts the routed wires of a trunk. In release 1.0
+the four partitions were within 1 ps at the clock stage and 11 ps apart once
+routed.
+
+Clock gates are not moved or cloned. Below a gate the tree builder's own
+subtree keeps its registers within 10 ps of each other where they lie within
+50 um, and the three gates whose registers span 100 to 156 um (the lane 0
+descrambler's two and the lane 2 word assembler's) are evened out at their
+leaves.
+
 Clock gates are ``ICGx1_ASAP7_75t_L`` behind the ``clock_gate`` wrapper, with
 the test enable on ``scan_en``. The RS stages are gated while idle, and so
 are the wide registers that hold a value for many cycles.

@@ -21,8 +21,9 @@ route-channel: global-route-channel
 # repair on the extracted route, if anything falls short
 eco-channel: route-channel
 	@$(STAGE) eco-channel "$(CHANNEL)/6_3_eco.odb" \
-	  "$(CHANNEL)/6_2_detail_route.odb flow/eco.tcl flow/report.tcl $(CHANNEL_SDC) $(OPENROAD_SETUP)" \
-	  env LEVEL=rsd_channel $(OPENROAD) flow/eco.tcl
+	  "$(CHANNEL)/6_2_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/report.tcl $(CHANNEL_SDC) $(OPENROAD_SETUP)" \
+	  sh -c 'env LEVEL=rsd_channel EXTRACT_INPUT=6_2_detail_route $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_channel $(OPENROAD) flow/eco.tcl'
 
 final-channel: eco-channel
 	@$(STAGE) final-channel "$(CHANNEL_FINAL)" \

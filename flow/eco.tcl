@@ -10,6 +10,7 @@ if {$level eq "rsd_top"} {
   source [file join [file dirname [info script]] load.tcl]
 }
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] eco_route.tcl]
 
 # Targets in ps. The partition keeps 6 ps of hold, because flat timing
 # across the hierarchy reads hold inside a block 4 to 6 ps worse than the
@@ -78,7 +79,12 @@ proc report_pass {name} {
   report_checks -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1 >> $report
 }
 
-extract ${output}_before
+# The input's parasitics come from flow/extract.tcl, run in a session of
+# its own: extracting here would drop the router's patches from the
+# wires that this session keeps.
+foreach corner $corners {
+  read_spef -corner $corner $build/$input.spef
+}
 read_constraints
 # The top repairs hold across the partition boundary with the margin that
 # boundary_hold.tcl gives its reason for.
@@ -103,31 +109,7 @@ if {$setup >= $setup_target && $hold >= $hold_target && !$electrical} {
   exit
 }
 
-# Each signal net is known by its pins and their places, so that the nets
-# whose pins changed, moved or are new can be counted.
-proc net_pins {block} {
-  set pins [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
-    }
-    foreach bterm [$net getBTerms] {
-      lappend items [$bterm getName]
-    }
-    dict set pins [$net getName] [lsort $items]
-  }
-  return $pins
-}
-
-set before [net_pins $block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
+eco_begin
 # Long nets get a buffer every 100 um: the top's cfg_valid runs 430 um from
 # one inverter at the band's centre to all four partitions and kept 347 ps
 # of slew through repair at global route.
@@ -144,60 +126,9 @@ if {[hold_slack] < $hold_target} {
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
 }
 
-# Only new and resized cells move: the others are locked while the
-# placement is legalized, so that their routes stay valid.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# The nets whose pins changed, moved or are new.
-set touched {}
-dict for {name items} [net_pins $block] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
-  lappend touched $name
-}
-set signal_nets [lmap net [$block getNets] {
-  expr {[$net getSigType] in {POWER GROUND} || [$net isSpecial] ? [continue] : $net}
-}]
-puts "eco: [llength $touched] of [llength $signal_nets] nets changed"
-global_route -end_incremental -congestion_report_file $reports/${output}_congestion.rpt
-
-# Every signal wire goes, and the whole design is routed again on its
-# guides. Given the kept wires of run B's top, the detailed router read
-# them as 198,643 markers by 60% of its first pass when only the 4 changed
-# nets had lost their wires and the others their guides, and as 282,581 by
-# 90% with all guides kept. Run B's first ECO stopped on a broken net so.
-foreach net $signal_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set_thread_count [dict get {rsd_channel 4 rsd_top 8} $level]
-set drc_report $reports/${output}_drc.rpt
-set start [clock seconds]
-detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1
-set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-puts [format "eco: detailed route in %d s, %d violations left" [expr {[clock seconds] - $start}] $violations]
-if {$violations} {
-  error "eco: $violations violations in $drc_report"
-}
-if {![design_is_routed -verbose]} {
-  error "eco: some nets are not routed"
-}
-check_placement -verbose
-global_connect
-check_supplies
+# Only the nets that the repair touched lose their wires and are routed
+# again; the rest of the route stays.
+eco_route $output [dict get {rsd_channel 4 rsd_top 8} $level]
 
 # Extraction drops the router's patches, so the database is written first.
 save_checkpoint $output

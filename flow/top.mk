@@ -10,7 +10,7 @@ ABSTRACT_VIEWS = $(ABSTRACT)/rsd_channel.lef $(ABSTRACT)/rsd_channel_ss.lib $(AB
 NEWEST_CHANNEL = $$(ls $(CHANNEL)/[0-9]_*.odb | sort | tail -n 1)
 ABSTRACT_INPUTS = $(NEWEST_CHANNEL) flow/top_abstract.tcl constraints/rsd_channel_views.sdc $(CHANNEL_SDC) flow/settings.tcl $(VIEWS)
 
-.PHONY: abstract-channel abstract-channel-ss abstract-channel-ff abstract-channel-tt floorplan-top pdn-top place-top cts-top global-route-top route-top eco-top final-top gds-top check-floorplan-channel check-floorplan-top check-floorplan-fails check-floorplan-top-fails clean-top
+.PHONY: abstract-channel abstract-channel-ss abstract-channel-ff abstract-channel-tt floorplan-top pdn-top place-top cts-top global-route-top route-top balance-top eco-top final-top gds-top check-floorplan-channel check-floorplan-top check-floorplan-fails check-floorplan-top-fails clean-top
 
 abstract-channel: abstract-channel-ss abstract-channel-ff abstract-channel-tt
 
@@ -43,7 +43,7 @@ place-top: pdn-top
 
 cts-top: place-top
 	@$(STAGE) cts-top "$(TOP)/5_1_cts.odb $(TOP)/5_2_cts_repair.odb" \
-	  "$(TOP)/4_4_detail_place.odb flow/top_cts.tcl flow/top_clock.tcl flow/boundary_hold.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  "$(TOP)/4_4_detail_place.odb flow/top_cts.tcl flow/top_clock.tcl flow/clock_balance.tcl flow/boundary_hold.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  env LEVEL=rsd_top $(OPENROAD) flow/top_cts.tcl
 
 global-route-top: cts-top
@@ -53,16 +53,28 @@ global-route-top: cts-top
 
 route-top: global-route-top
 	@$(STAGE) route-top "$(TOP)/6_2_detail_route.odb" \
-	  "$(TOP)/6_1_global_route.odb $(TOP)/route.guide flow/top_detail_route.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
-	  env LEVEL=rsd_top $(OPENROAD) flow/top_detail_route.tcl
+	  "$(TOP)/6_1_global_route.odb $(TOP)/route.guide flow/detail_route.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  env LEVEL=rsd_top $(OPENROAD) flow/detail_route.tcl
+
+# the clock balanced again on the extracted route, in two passes, each
+# routing again only the nets that it changed
+balance-top: route-top
+	@$(STAGE) balance-top "$(TOP)/6_2_balance.odb" \
+	  "$(TOP)/6_2_detail_route.odb flow/extract.tcl flow/top_balance.tcl flow/clock_balance.tcl flow/top_clock.tcl flow/eco_route.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  sh -c 'env LEVEL=rsd_top EXTRACT_INPUT=6_2_detail_route $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_top BALANCE_INPUT=6_2_detail_route BALANCE_OUTPUT=6_2_balance_1 $(OPENROAD) flow/top_balance.tcl && \
+	    env LEVEL=rsd_top EXTRACT_INPUT=6_2_balance_1 $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_top BALANCE_INPUT=6_2_balance_1 BALANCE_OUTPUT=6_2_balance $(OPENROAD) flow/top_balance.tcl'
 
 # repair on the extracted route, if anything falls short: hold first with
 # the fast corner alone, as sign-off times it, then the rest with both
 # corners, with hold judged at the slow one
-eco-top: route-top
+eco-top: balance-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
-	  "$(TOP)/6_2_detail_route.odb flow/eco.tcl flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
-	  sh -c 'env LEVEL=rsd_top ECO_CORNERS=ff ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
+	  "$(TOP)/6_2_balance.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  sh -c 'env LEVEL=rsd_top EXTRACT_INPUT=6_2_balance $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_2_balance ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold $(OPENROAD) flow/extract.tcl && \
 	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] top_load.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] boundary_hold.tcl]
 
 load_checkpoint 4_4_detail_place
@@ -105,6 +106,59 @@ detailed_placement
 estimate_parasitics -placement
 report_balance $balance "on the partitions' own trunk"
 
+# the top's trunk and balance
+# The tree builder hangs the clock gates on a tree of their own, whose
+# arrivals at the gates' clock pins spread over 154 ps at the slow corner
+# in release 1.0, and puts the 203 registers that no gate drives 15 to 22
+# buffers deep (clock breakdown, runs/rsd_top-clock-1.1.rst). The top
+# therefore gets a trunk of its own: a one-dimensional H-tree along the
+# band's middle row from the core_clk pin at its centre, to eight taps
+# 72 um apart, each reached through the same buffers and the same length,
+# with a repeater wherever a stretch is longer than 60 um. Every clock gate
+# that core_clk feeds and every leaf driver above an ungated register moves
+# to its nearest tap; the tree builder's buffers above them go. The gates'
+# own subtrees stay as the tree builder made them.
+set band_ys [lsort -integer -unique [lmap row [band_rows] {expr {[[$row getBBox] yMin]}}]]
+set top_trunk_y [lindex $band_ys [expr {[llength $band_ys] / 2}]]
+set core [$block getCoreArea]
+set top_taps [build_top_trunk $clock_buffer [$core xMin] [$core xMax] $centre $top_trunk_y 8 60]
+lassign [refeed_top_sinks $top_taps] moved_gates moved_drivers moved_pins removed
+puts $balance [format "the top's trunk: 8 taps; %d clock gates, %d leaf drivers and %d registers moved to their taps, %d tree buffers removed" \
+  $moved_gates $moved_drivers $moved_pins $removed]
+detailed_placement
+estimate_parasitics -placement
+report_balance $balance "on the top's own trunk"
+
+# Every leaf then comes up to the latest leaf at the slow corner: first
+# each gate, by a chain of buffers at its clock pin that brings its latest
+# leaf there, then each leaf, by a chain ahead of its driver, in rounds
+# until none is more than 8 ps early. A chain gets one BUFx2 for each
+# 25 ps of the gap, which is more than one adds, so that no leaf is
+# brought past the target.
+#
+# The output banks are brought to 30 ps before the target instead. Their
+# write data inputs need about 50 ps of hold at every corner, which at the
+# clock stage of release 1.0 cost four to five hold buffers on each of 256
+# inputs, and the registers that launch them have setup to spare; the 30 ps
+# stay within the spread's 60.
+set bank_lead 30
+lassign [leaf_summary ss] leaves earliest target
+set pad_master BUFx2_ASAP7_75t_L
+set added [balance_gates ss $target 12 25 $pad_master clock_pad_gate]
+detailed_placement
+estimate_parasitics -placement
+puts $balance [format "gate round: target %.1f ps at SS, %d buffers" $target $added]
+for {set round 1} {$round <= 8} {incr round} {
+  set added [balance_leaves ss $target 8 25 $pad_master BUFx4_ASAP7_75t_L clock_pad_leaf $bank_lead]
+  if {!$added} break
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [leaf_summary ss] leaves low high register_low register_high
+  puts $balance [format "leaf round %d: %d buffers; leaf means %.1f to %.1f ps, registers %.1f to %.1f ps" \
+    $round $added $low $high $register_low $register_high]
+}
+report_balance $balance "after the top's balance"
+
 # balance
 # Each partition clock pin then gets tree buffers in front of it, one a
 # round, until its registers are within the tolerance of the top's mean at
@@ -164,150 +218,6 @@ for {set round 1} {$round <= 8} {incr round} {
 }
 report_balance $balance "after balancing"
 
-# port registers
-# Sign-off holds the registers on port paths to 5% of the period from the
-# mean. In run C the host port's registers came 56 ps before the top's mean
-# at the slow corner, against 56.8 ps allowed, and the last flop of chain 8
-# 86 ps. The registers that a port reaches through buffers alone and that
-# come more than 20 ps early get buffers at their own clock pins, those of
-# one leaf net together, one for each 20 ps of the gap to 10 ps early.
-proc port_registers {} {
-  set found {}
-  foreach port [$::block getBTerms] {
-    if {![regexp {^(eq_|host_|ring_in_|ring_out_|scan_in|scan_out)} [$port getName]]} continue
-    set input [expr {[$port getIoType] eq "INPUT"}]
-    set nets [list [$port getNet]]
-    for {set depth 0} {$depth < 20 && [llength $nets]} {incr depth} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-          set inst [$iterm getInst]
-          set master [[$inst getMaster] getName]
-          if {[string match SDF* $master]} {
-            dict set found [$inst getName] $inst
-          } elseif {[regexp {^(BUF|INV)} $master]} {
-            foreach other [$inst getITerms] {
-              if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-                lappend next [$other getNet]
-              }
-            }
-          }
-        }
-      }
-      set nets $next
-    }
-  }
-  return [dict values $found]
-}
-
-proc pad_pins {name pins} {
-  set feed [[lindex $pins 0] getNet]
-  set buffer [odb::dbInst_create $::block $::delay_master $name]
-  set net [odb::dbNet_create $::block ${name}_net]
-  $net setSigType CLOCK
-  set x 0
-  set y 0
-  foreach iterm $pins {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-    $iterm disconnect
-    $iterm connect $net
-  }
-  [input_of $buffer] connect $feed
-  [output_of $buffer] connect $net
-  $buffer setLocation [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]
-  $buffer setPlacementStatus PLACED
-}
-
-# A port register more than 25 ps late moves up its own branch instead: in
-# run D the registers of lane 0's word assembler that scan_in[8] and
-# scan_out[9] reach came 73 and 77 ps after the mean at this stage and 62
-# and 69 ps once routed, two levels of tree buffers below their clock
-# gate. The register goes to the net of a buffer above it, or of its clock
-# gate, whose output comes nearest the mean, never past a gate or to the
-# clock port's own net, within 40 um of the register and with at most
-# four registers so moved on one net.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-proc pin_arrival {iterm} {
-  return [arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ss]
-}
-set mean [lindex [measure ss] 0]
-set moved_count [dict create]
-set moved {}
-foreach inst [port_registers] {
-  set iterm [$inst findITerm CLK]
-  if {[catch {arrival [get_pins "[$inst getName]/CLK"] ss} at]} continue
-  set offset [expr {$at - $mean}]
-  if {$offset <= 25.0} continue
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_gap $offset
-  set net [$iterm getNet]
-  while {[set driver [clock_driver $net]] ne ""} {
-    set driver_inst [$driver getInst]
-    if {![string match BUF* [[$driver_inst getMaster] getName]]} break
-    set net [[input_of $driver_inst] getNet]
-    set feed [clock_driver $net]
-    if {$feed eq "" || [$net getBTermCount]} break
-    lassign [$feed getAvgXY] found feed_x feed_y
-    if {abs($feed_x - $x) + abs($feed_y - $y) > 40 * $dbu} break
-    set gap [expr {abs([pin_arrival $feed] - $mean)}]
-    if {$gap < $best_gap && (![dict exists $moved_count [$net getName]] || [dict get $moved_count [$net getName]] < 4)} {
-      set best $net
-      set best_gap $gap
-    }
-    if {[string match ICG* [[[$feed getInst] getMaster] getName]]} break
-  }
-  if {$best eq ""} continue
-  $iterm disconnect
-  $iterm connect $best
-  dict incr moved_count [$best getName]
-  lappend moved [format "%s from %+.1f ps to the net %s" [$inst getName] $offset [$best getName]]
-}
-puts "clock: [llength $moved] late port registers moved up their branch"
-foreach line $moved {
-  puts "  $line"
-}
-if {[llength $moved]} {
-  estimate_parasitics -placement
-  set mean [lindex [measure ss] 0]
-}
-set early {}
-foreach inst [port_registers] {
-  set iterm [$inst findITerm CLK]
-  if {[catch {arrival [get_pins "[$inst getName]/CLK"] ss} at]} continue
-  set offset [expr {$at - $mean}]
-  if {$offset < -20.0} {
-    dict lappend early [[$iterm getNet] getName] [list $iterm $offset]
-  }
-}
-set padded 0
-dict for {leaf members} $early {
-  set offset [average [lmap member $members {lindex $member 1}]]
-  set count [expr {max(1, int((-$offset - 10.0) / 20.0 + 0.5))}]
-  for {set index 1} {$index <= $count} {incr index} {
-    pad_pins port_clock_pad_[incr padded] [lmap member $members {lindex $member 0}]
-  }
-}
-puts "clock: $padded buffers before [tcl::mathop::+ 0 {*}[lmap {leaf members} $early {llength $members}]] early port registers"
-if {$padded} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-puts $balance "late port registers moved up their branch: [llength $moved]"
-foreach line $moved {
-  puts $balance "  $line"
-}
-report_balance $balance "after the port registers"
 close $balance
 puts [exec cat $reports/5_1_cts.balance.txt]
 
