@@ -256,6 +256,16 @@ proc leaf_table {corner} {
   return $table
 }
 
+# Buffers for a gap: rounded up to at least one where later rounds follow
+# on estimated wires, and to the nearest where one pass on the routed wires
+# must land within half a buffer of the target.
+proc chain_length {gap step rounding} {
+  if {$rounding eq "nearest"} {
+    return [expr {int(round($gap / $step))}]
+  }
+  return [expr {max(1, int($gap / $step))}]
+}
+
 # One round of balance at the gates: each gate whose latest leaf comes
 # more than TOLERANCE ps before TARGET gets a chain at its clock pin, one
 # buffer for each STEP ps of the gap.
@@ -285,7 +295,7 @@ proc balance_gates {corner target tolerance step master prefix} {
 # memories alone) gets a chain ahead of its driver, or, where
 # a gate drives it or its driver feeds more than its registers, between the
 # driver and its registers.
-proc balance_leaves {corner target tolerance step master strong prefix {macro_lead 0}} {
+proc balance_leaves {corner target tolerance step master strong prefix {macro_lead 0} {rounding up}} {
   set added 0
   dict for {name leaf} [leaf_table $corner] {
     set leaf_target $target
@@ -294,7 +304,8 @@ proc balance_leaves {corner target tolerance step master strong prefix {macro_le
     }
     set gap [expr {$leaf_target - [average [dict get $leaf arrivals]]}]
     if {$gap <= $tolerance} continue
-    set count [expr {max(1, int($gap / $step))}]
+    set count [chain_length $gap $step $rounding]
+    if {!$count} continue
     set net [[ord::get_db_block] findNet $name]
     set driver [[clock_driver_of $net] getInst]
     # A driver that also feeds other buffers or gates keeps its input,

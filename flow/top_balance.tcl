@@ -19,14 +19,17 @@ set ::clock_tree_built 1
 load_checkpoint $input
 set block [ord::get_db_block]
 
-# The same targets as the clock stage: every leaf within 8 ps of the
-# latest, the banks 30 ps before it, and each partition's registers from
-# 45 ps before the top's mean to the mean at both corners. A partition
-# more than 40 ps early at the slow corner and more than 10 ps early at
-# the fast one gets one BUFx12 at its clock pin a pass.
-set tolerance 8
+# The target is the latest routed leaf, the banks 30 ps before it. A leaf
+# gets the nearest whole number of BUFx2 to its gap, each 19 to 20 ps at
+# SS on the routed wires of the first trial, so that it lands within 10 ps
+# of the target: in that trial a rule of at least one buffer for any gap
+# over 8 ps took the leaves 10 ps from the target to 14 ps after it and
+# set a later target for the next pass. A partition more than 40 ps early
+# at SS and more than 13 ps early at FF gets one BUFx2 at its clock pin
+# (about 20 ps at SS and 11 ps at FF).
+set tolerance 10
 set bank_lead 30
-set step 25
+set step 20
 set report [open $reports/${output}.balance.txt w]
 proc say {line} {
   puts $::report $line
@@ -57,7 +60,7 @@ set partitions_early {}
 set ss [lindex [measure ss] end]
 set ff [lindex [measure ff] end]
 dict for {inst figures} $ss {
-  if {[lindex $figures 1] < -40.0 && [lindex [dict get $ff $inst] 1] < -10.0} {
+  if {[lindex $figures 1] < -40.0 && [lindex [dict get $ff $inst] 1] < -13.0} {
     lappend partitions_early $inst
   }
 }
@@ -88,9 +91,9 @@ dict for {inst figures} $ss {
   say "$inst: its clock delay buffer $driver_name taken out"
   incr released
 }
-set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead]
+set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
 foreach inst $partitions_early {
-  clock_pad clock_pad_${output}_$inst [list [[$block findInst $inst] findITerm core_clk]] 1 BUFx12_ASAP7_75t_L
+  clock_pad clock_pad_${output}_$inst [list [[$block findInst $inst] findITerm core_clk]] 1 BUFx2_ASAP7_75t_L
   incr added
 }
 say [format "target %.1f ps at SS, %d buffers" $high $added]
