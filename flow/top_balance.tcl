@@ -64,6 +64,24 @@ dict for {inst figures} $ss {
     lappend partitions_early $inst
   }
 }
+# A pass that finds the targets met with room routes nothing: the spread
+# within 50 ps and every partition from 43 ps to 1 ps before the top's mean
+# at both corners.
+set inside 1
+dict for {inst figures} $ss {
+  foreach offset [list [lindex $figures 1] [lindex [dict get $ff $inst] 1]] {
+    if {$offset < -43.0 || $offset > -1.0} {
+      set inside 0
+    }
+  }
+}
+if {$inside && $register_high - $register_low <= 50.0} {
+  say "targets met: the routed database goes on unchanged"
+  close $report
+  file copy -force $build/$input.odb $build/$output.odb
+  exit
+}
+
 set start [clock seconds]
 eco_begin
 
