@@ -14,9 +14,11 @@ source [file join [file dirname [info script]] eco_route.tcl]
 
 # Targets in ps. The partition keeps 6 ps of hold, because flat timing
 # across the hierarchy reads hold inside a block 4 to 6 ps worse than the
-# block alone. The top is the whole design and keeps 2 ps.
+# block alone. The top keeps 5 ps: since the ECO routes only what it
+# touches, the new hold buffers' wires are first known once routed, and in
+# run J a repair to 2 ps came out at -0.2 ps on a bank's write data input.
 set setup_target 0
-set hold_target [dict get {rsd_channel 6 rsd_top 2} $level]
+set hold_target [dict get {rsd_channel 6 rsd_top 5} $level]
 
 # A pass may load the fast corner alone. The port budgets then count from
 # the register nearest the mean at that corner, as in sign-off, and not
