@@ -109,7 +109,17 @@ dict for {inst figures} $ss {
   say "$inst: its clock delay buffer $driver_name taken out"
   incr released
 }
-set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
+# The leaves are padded only where the spread exceeds 50 ps. Padding
+# raises the top's mean and so moves every partition earlier against it:
+# in run J the second pass padded 88 leaves at a spread of 47.3 ps, which
+# raised the mean by 8.8 ps and took u_channel3 from 39.0 to 47.7 ps
+# before it, out of its window.
+if {$register_high - $register_low > 50.0} {
+  set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
+} else {
+  say [format "spread %.1f ps is within 50 ps: the leaves stay as they are" [expr {$register_high - $register_low}]]
+  set added 0
+}
 foreach inst $partitions_early {
   clock_pad clock_pad_${output}_$inst [list [[$block findInst $inst] findITerm core_clk]] 1 BUFx2_ASAP7_75t_L
   incr added
