@@ -67,13 +67,19 @@ balance-top: route-top
 	    env LEVEL=rsd_top BALANCE_INPUT=6_2_balance_1 BALANCE_OUTPUT=6_2_balance $(OPENROAD) flow/top_balance.tcl'
 
 # repair on the extracted route, if anything falls short: hold first with
-# the fast corner alone, as sign-off times it, then the rest with both
-# corners, with hold judged at the slow one
+# the fast corner alone, as sign-off times it, in two rounds, then the
+# rest with both corners, with hold judged at the slow one. The second
+# round at the fast corner repairs what the first one's route moved: in
+# runs J and K the first round repaired hold to 2 and 5 ps, and the
+# rerouted neighbours left a bank's write data input wd_in[0] at -0.2 ps.
+# With nothing to repair, a round costs one extraction and one timing.
 eco-top: balance-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
 	  "$(TOP)/6_2_balance.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  sh -c 'env LEVEL=rsd_top EXTRACT_INPUT=6_2_balance $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_2_balance ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_2_balance ECO_OUTPUT=6_3_eco_hold_1 $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold_1 $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_hold_1 ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold $(OPENROAD) flow/extract.tcl && \
 	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl'
 

@@ -65,7 +65,7 @@ dict for {inst figures} $ss {
   }
 }
 # A pass that finds the targets met with room routes nothing: the spread
-# within 50 ps and every partition from 43 ps to 1 ps before the top's mean
+# within 55 ps and every partition from 43 ps to 1 ps before the top's mean
 # at both corners.
 set inside 1
 dict for {inst figures} $ss {
@@ -75,7 +75,7 @@ dict for {inst figures} $ss {
     }
   }
 }
-if {$inside && $register_high - $register_low <= 50.0} {
+if {$inside && $register_high - $register_low <= 55.0} {
   say "targets met: the routed database goes on unchanged"
   close $report
   file copy -force $build/$input.odb $build/$output.odb
@@ -109,15 +109,17 @@ dict for {inst figures} $ss {
   say "$inst: its clock delay buffer $driver_name taken out"
   incr released
 }
-# The leaves are padded only where the spread exceeds 50 ps. Padding
-# raises the top's mean and so moves every partition earlier against it:
-# in run J the second pass padded 88 leaves at a spread of 47.3 ps, which
-# raised the mean by 8.8 ps and took u_channel3 from 39.0 to 47.7 ps
-# before it, out of its window.
-if {$register_high - $register_low > 50.0} {
+# The leaves are padded only where the spread exceeds 55 ps, 5 ps inside
+# the specification's 60 ps: in trial I the ECO and the final extraction
+# moved the spread by 0.1 ps. Padding raises the top's mean and so moves
+# every partition earlier against it: in run J the second pass padded 88
+# leaves at a spread of 47.3 ps, which raised the mean by 8.8 ps and took
+# u_channel3 from 39.0 to 47.7 ps before it, out of its window, and in
+# run K the second pass padded 123 leaves at a spread of 51.7 ps.
+if {$register_high - $register_low > 55.0} {
   set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
 } else {
-  say [format "spread %.1f ps is within 50 ps: the leaves stay as they are" [expr {$register_high - $register_low}]]
+  say [format "spread %.1f ps is within 55 ps: the leaves stay as they are" [expr {$register_high - $register_low}]]
   set added 0
 }
 foreach inst $partitions_early {
