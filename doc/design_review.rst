@@ -194,3 +194,119 @@ the run that now catches it or the reason that it changes no output.
        least three cycles.
      - ``core_reset``: resets of three cycles while words wait at the host
        port
+
+Clock distribution of the top
+-----------------------------
+
+The top's clock plan of release 1.1 (the specification's *Clock
+distribution of the top*) was reviewed by one reviewer who had only the
+requirements and the plan, and who worked concrete cases through it. The
+plan was changed where a case failed. The last column names the run that
+covers each finding (``runs/rsd_top-clock-1.1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Padding any leaf more than 8 ps early with at least one buffer puts
+       a leaf 10 ps early 10 to 15 ps past the target, and the next pass
+       takes that leaf as its target, so the top's mean climbs and the
+       partitions fall further behind it.
+     - high
+     - On the route each chain is rounded to the nearest whole ``BUFx2``,
+       and a pass that finds the targets met changes nothing.
+     - trial I (the failing case, 52 to 59 ps early after one pass); run K's
+       balance passes
+   * - C2
+     - The partition rules named no corner. A partition 31 ps early at SS
+       and 7 ps at FF would get another ``BUFx12`` if the rule were read at
+       SS, and come late at FF.
+     - high
+     - Each rule names its corners: at the clock stage a buffer goes in
+       while a partition is more than 12 ps early at SS and comes out if
+       it leaves less than 2 ps at FF; on the route a ``BUFx2`` goes in only
+       when the partition is more than 40 ps early at SS and 13 ps at FF.
+     - run K's clock stage and balance passes
+   * - C3
+     - A partition that routes late has no remedy, since padding only adds
+       delay.
+     - high
+     - A partition after the top's mean at either corner gives back the
+       ``BUFx12`` that the clock stage put at its pin.
+     - run K's balance passes (no partition was late)
+   * - C4
+     - The banks had no stated target on the route.
+     - high
+     - The banks are balanced like leaves to 30 ps before the target at
+       both stages.
+     - run K's balance passes
+   * - C5
+     - Early partitions take hold from the paths out of them (``dec_*``)
+       and from the scan stitches between partitions.
+     - high
+     - None in the plan. These paths are timed at both corners with the
+       partition's model, the top repairs the 192 registers that a
+       partition's output reaches with 10 ps of hold uncertainty over the
+       SDC's, and sign-off judges them.
+     - run K's ``signoff`` slack check and flat timing in
+       ``tests/run_checks.sh``
+   * - C6
+     - The leaves are balanced at SS alone, and nothing bounds them at FF.
+     - medium
+     - The FF spread is reported beside the SS spread after every step.
+     - run K's balance reports
+   * - C7
+     - A driver that feeds a gate besides its leaf would delay that gate's
+       registers with the leaf's chain.
+     - medium
+     - A chain goes ahead of a driver only when the driver feeds nothing but
+       its leaf's registers; otherwise it goes between the driver and the
+       registers. No gate of the top lies behind another.
+     - run K's clock stage
+   * - C8
+     - The 45 ps between the ``eq_*`` budgets serves both the early
+       partition and the route to it.
+     - medium
+     - None. The budgets are release 1.0's and are judged by sign-off at the
+       partition's pins.
+     - run K's ``signoff`` slack and sdc checks
+   * - C9
+     - The number of loads on a tap is not bounded.
+     - medium
+     - The plan gives the largest, 20 loads on a centre tap, and sign-off
+       judges the clock slew at TT.
+     - run K's ``signoff`` clocks check
+   * - C10
+     - ``ring_clk`` is not placed or excluded from the targets.
+     - medium
+     - The targets cover ``core_clk`` alone, and ``ring_clk`` enters at the
+       west end on the tree builder's own tree.
+     - ``scripts/targets.sh``, which measures ``core_clk``
+   * - C11
+     - Padding raises the insertion delay and the derate with no ceiling.
+     - low
+     - None. The partitions bound the top's mean from below, and the
+       window of -45 to 0 ps bounds it from above.
+     - run K's targets
+   * - C12
+     - The partition trunk is symmetric only if each pin lies at its
+       partition's middle.
+     - low
+     - None. The pair buffer stands midway between the two pins of its pair,
+       and each partition's offset is measured and balanced on the route.
+     - run K's balance passes
+   * - C13
+     - Found in run J, not by the review: a second route-stage pass padded
+       88 leaves at a spread of 47.3 ps, which raised the top's mean by
+       8.8 ps and took ``u_channel3`` from 39.0 to 47.7 ps before it, out
+       of its window.
+     - high
+     - The leaves are padded only where the spread exceeds 50 ps; within
+       it a pass only pads or releases the partitions' pins (``8fb95ee``).
+     - run K's balance passes

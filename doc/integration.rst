@@ -10,32 +10,52 @@ in that strip. The host bridge lies to the north and takes one
 ring runs through the block from west to east. Both levels route signals on
 M7 and below, and M8 and M9 carry power.
 
-This manual describes release ``v1.0``. Both levels pass ``signoff``:
-``make -k -j2 signoff`` at commit ``0b643da``, on the build that run F made
-from a clean checkout of ``c4ca402``, gave SIGNOFF PASS for ``rsd_channel``
-(29 passed) and for ``rsd_top`` (30 passed), with the top's record equal to
-the recorded rows. Two of the specification's clock targets, which
-``signoff`` does not judge, are not met and stay open: the spread of the
-clock at the top's own registers and two partitions clocked after the
-top's mean at FF (see Known limits). The release is cut with these two
-open. Between ``0b643da`` and ``v1.0`` only documents and run records
-changed.
+Release 1.0 is commit ``b8429c7`` and is signed off at both levels.
+Release 1.1 changes the clock distribution of the top alone (see Top clock
+structure) and is not cut. The RTL, the constraints and the pin placement
+are those of release 1.0. This manual describes the flow of release 1.1
+with the figures of run K.
 
-Run B is ``make signoff`` from a clean checkout on the files of commit
-``423708a``, followed by ``make handoff``, as the run record *make signoff
-from a clean checkout* describes. Runs C, D and E rebuilt the top alone in
-the developer's build on run B's partition: run C from its floorplan, run D
-from run C's placement at the clock tree on commit ``ae3c2dc``, and run E
-from the clock tree again on commit ``01435d6``. The run record *Top closure
-(runs C and D)* describes them. Run F is ``make -k -j2 signoff`` from a
-clean checkout of commit ``c4ca402``, which builds the top as run E did. It
-rebuilt both levels from the RTL. Its routed partition, with its DEF,
-netlist, abstract and timing models, is identical to run B's, and its
-sign-off gave run B's figures. Its top's synthesis, placement and clock
-stage are identical to run E's. The top's figures in these notes are from
-run F and the partition's from run B, unless a figure names another run.
-Each figure names the file under ``build/`` that holds it. Figures that rest
-on the memories' typical-only Liberty view are marked as estimates.
+Run K is ``make -k -j2 signoff`` from a clean clone of commit ``8fb95ee``
+with an empty ``build/``, and it rebuilt both levels from the RTL. Its
+sign-off gave SIGNOFF PASS for ``rsd_channel`` (29 passed, record 16 of
+16) and SIGNOFF FAIL for ``rsd_top`` (28 passed). The top failed on hold
+at FF, -0.191 ps at
+``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0]`` on 1 of
+4,618 endpoints, and on its record, because its cell area of 1,588.1 um2
+lies 2.1% above the 1,555.3 um2 of release 1.0 where 2% is allowed
+(``build/signoff/*/report.json``). Run J, an earlier clean run of the same
+flow, was lost before sign-off.
+
+Commit ``80a6ab8`` then changed two steps after the route. The route-stage
+balance pads the leaves only above a spread of 55 ps, and the top's ECO
+repairs hold at FF in two rounds. This change has only been tried on run
+K's database, as trials M and N of the run record *Release 1.1: the top's
+clock distribution*, and has not yet been built from a clean checkout.
+Release 1.1 waits for that clean release run. The specification's clock
+targets, which ``signoff`` does not judge, are given under Known limits.
+
+Release 1.0 was built by runs B to F. Run B is ``make signoff`` from a
+clean checkout on the files of commit ``423708a``, followed by ``make
+handoff``, as the run record *make signoff from a clean checkout*
+describes. Runs C, D and E rebuilt the top alone in the developer's build
+on run B's partition (run record *Top closure (runs C and D)*). Run F is
+``make -k -j2 signoff`` from a clean checkout of commit ``c4ca402``. Its
+routed partition, with its DEF, netlist, abstract and timing models, is
+identical to run B's. The sign-off of release 1.0 is told in the run record
+*Sign-off history*. Run H, ``make -k -j2 signoff`` from a clean clone of
+``b8429c7`` with an empty ``build/``, rebuilt release 1.0 and reproduced
+its clock figures (run record *Release 1.1: the top's clock
+distribution*).
+
+Run K rerouted the partition with the merged detailed-route script, so its
+routed partition is its own and not that of release 1.0. Its sign-off
+figures, register latencies and timing models were compared with run B's
+and are the same wherever these notes give them. The figures in these
+notes are run K's where no other run is named. A figure that run K has not
+measured is marked as run F's or run B's, of release 1.0. Each figure
+names the file under ``build/`` that holds it. Figures that rest on the
+memories' typical-only Liberty view are marked as estimates.
 
 Outline and placement
 ---------------------
@@ -57,24 +77,24 @@ Outline and placement
      - ``u_channel0`` to ``u_channel3`` in ``rsd_top``, all R0, lower left
        corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 4.032 um
 
-The sizes come from ``build/signoff/*/report.json`` (the top's from run F,
-the partition's from run B) and the placements from
-``build/rsd_top/final.def`` (run F). The partitions stand 143.424 um apart,
-which leaves plain channels of 10.746 um between them, and no rows lie
-beside them. Below them, separated by their 2 um halo, a strip of three
-rows runs along the whole core from y = 1.08 to 1.89 um. It holds the 132
-input buffers of ``eq_*`` (``BUFx2_ASAP7_75t_L``), each under its own pin,
-and apart from them only taps and fill. The band along the north edge,
-24.84 um high from y = 68.58 um, holds the top's other rows and the four
-output banks (``fakeram7_128x64``). Its rows take the top's logic, the
-buffers of every other port and all 2,173 hold buffers. Each bank stands
-flush with the north core edge above the east half of its channel's
-partition, turned so that its pins face the host port, MY for channels 0
-and 1 and R0 for channels 2 and 3. Their lower left corners lie at
-y = 71.808 um and x = 74.304, 217.728, 409.536 and 552.960 um.
-``flow/top_floorplan.tcl`` and ``flow/channel_floorplan.tcl`` place them by
-query. Every signal port of the top meets a buffer before any other cell
-(sign-off's ``port_buffers`` item, run F).
+The sizes come from ``build/signoff/*/report.json`` and the placements from
+``build/rsd_top/final.def`` of run K, the same as those of release 1.0
+(run F). The partitions stand 143.424 um apart, which leaves plain channels
+of 10.746 um between them, and no rows lie beside them. Below them,
+separated by their 2 um halo, a strip of three rows runs along the whole
+core from y = 1.08 to 1.89 um. It holds the 132 input buffers of ``eq_*``
+(``BUFx2_ASAP7_75t_L``), each under its own pin, and apart from them only
+taps and fill. The band along the north edge, 24.84 um high from
+y = 68.58 um, holds the top's other rows and the four output banks
+(``fakeram7_128x64``). Its rows take the top's logic, the buffers of every
+other port and every hold buffer, 2,179 in run K. Each bank stands flush
+with the north core edge above the east half of its channel's partition,
+turned so that its pins face the host port, MY for channels 0 and 1 and R0
+for channels 2 and 3. Their lower left corners lie at y = 71.808 um and
+x = 74.304, 217.728, 409.536 and 552.960 um. ``flow/top_floorplan.tcl`` and
+``flow/channel_floorplan.tcl`` place them by query. Every signal port of the
+top meets a buffer before any other cell (sign-off's ``port_buffers`` item,
+run K).
 
 The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
 to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
@@ -91,15 +111,15 @@ each level from its final database as ``place_pin`` commands, edge by edge
 and from the west or south end of each edge. ``make handoff``
 (``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
 and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``. The top's positions
-below are those of run F's ``rsd_top.pins.tcl`` and ``final.def``, which
-place every pin where runs C and D did.
+below are those of run K's ``rsd_top.pins.tcl``, which places every pin
+where runs C to F did.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, from the west or south end
-     - Position (um, run F)
+     - Position (um, run K)
    * - south
      - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
        ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
@@ -132,15 +152,15 @@ carry the earlier chip of the cycle, with I in bits 7:0 and Q in bits 15:8,
 and bits 31:16 the later one. The channels run from west to east.
 
 The partition's own pins, which the top's wiring and the hierarchical views
-use, lie as follows (``rsd_channel.pins.tcl``, run B). ``eq_data[0]`` to
-``eq_data[31]`` and ``eq_valid`` run along the west half of the south edge
-(x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie on the north edge just
-west of the centre (x = 54.780 to 64.860), ``core_clk`` and ``core_rst_n`` at
-the centre (66.108 and 66.588), and ``dec_*`` along the east half (68.028 to
-130.908). ``scan_in[0]`` to ``scan_in[7]`` enter on the west edge and
-``scan_out[0]`` to ``scan_out[7]`` leave on the east edge at the same
-heights (y = 2.556 to 9.516), so that the top strings each chain through the
-four partitions with straight wires.
+use, lie as follows (``rsd_channel.pins.tcl`` of run K, the same as run
+B's). ``eq_data[0]`` to ``eq_data[31]`` and ``eq_valid`` run along the west
+half of the south edge (x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie
+on the north edge just west of the centre (x = 54.780 to 64.860),
+``core_clk`` and ``core_rst_n`` at the centre (66.108 and 66.588), and
+``dec_*`` along the east half (68.028 to 130.908). ``scan_in[0]`` to
+``scan_in[7]`` enter on the west edge and ``scan_out[0]`` to ``scan_out[7]``
+leave on the east edge at the same heights (y = 2.556 to 9.516), so that the
+top strings each chain through the four partitions with straight wires.
 
 Clocks
 ------
@@ -195,67 +215,154 @@ and the sign-off limits (``signoff/*.limits.toml``) assume the following.
 Top clock structure
 ~~~~~~~~~~~~~~~~~~~
 
-``flow/top_cts.tcl`` builds the top's trees and ``flow/top_clock.tcl``
-measures them. The tree builder (``clock_tree_synthesis``) uses
-``BUFx12_ASAP7_75t_L`` alone, as root and as tree buffer, with sink
-clustering. The output banks and the clock gates hang on its macro tree,
-and the few ungated top registers on its register tree. Clock wires are
-estimated as M5 and routed on M4 to M7. Clock wires longer than 50 um are
-then buffered (``repair_clock_nets -max_wire_length 50``), because the
-gated branches otherwise reached registers up to 120 um away with too much
-slew.
+``flow/top_cts.tcl`` builds the top's clock distribution at the clock
+stage with the procedures of ``flow/clock_balance.tcl``,
+``flow/top_balance.tcl`` balances it again after detailed routing, and
+``flow/top_clock.tcl`` measures it. The specification, section Clock
+distribution of the top, gives the design. ``ring_clk`` keeps the tree
+builder's own tree. In release 1.0 the tree builder's tree also fed every
+clock gate and ungated register of ``core_clk``, and the top's own
+registers and banks were clocked from 396.8 to 600.1 ps at SS (run F,
+``build/rsd_top/reports/7_final.balance.txt``).
 
-The four partition clock pins are then taken off the tree builder's tree,
+The tree builder (``clock_tree_synthesis``) is run first, with
+``BUFx12_ASAP7_75t_L`` alone as root and tree buffer and with sink
+clustering. Clock wires are estimated as M5 and routed on M4 to M7. Clock
+wires longer than 50 um are then buffered (``repair_clock_nets
+-max_wire_length 50``), because the gated branches otherwise reach
+registers up to 120 um away with too much slew. Below each clock gate the
+tree builder's subtree is short and even, and it is kept. Everything above
+the gates and above the drivers of the ungated registers is replaced in
+the following steps.
+
+The four partition clock pins are taken off the tree builder's tree,
 together with the buffers that led only to them, and get a trunk of their
-own from the ``core_clk`` port along the south edge of the band. One
-``BUFx12_ASAP7_75t_L`` under the port drives one halfway to each pair of
-partitions, and each of those drives one between the two clock pins of its
-pair, so that all four pins are reached through equal lengths. In run F the
-three levels stand at x = 288.576 um, at 217.296 and 360.072 um, and at
-144.720 and 431.568 um (``build/rsd_top/final.def``). On the tree builder's
-tree the partitions' registers had come from 41.8 ps before to 14.3 ps
-after the top's mean at SS, and on the trunk they came 112.2 to 113.9 ps
-before it (``build/rsd_top/reports/5_1_cts.balance.txt``, run F).
+own from the ``core_clk`` port along the band's second row, as in release
+1.0. One ``BUFx12_ASAP7_75t_L`` at the centre (``partition_clock_root``)
+drives one halfway to each pair of partitions
+(``partition_clock_middle_west`` and ``_east``), and each of those drives
+one between the two clock pins of its pair (``partition_clock_west`` and
+``_east``), so that all four pins are reached through equal lengths.
+In run K the three levels stand at x = 288.576 um, at 216.648 and
+360.072 um, and at 144.720 and 431.568 um, on the row at y = 68.85 um and
+the middle pair at y = 69.39 um (``build/rsd_top/final.def``).
 
-The partitions are then balanced to the top. Each partition's registers
-must be clocked from 45 ps before to 0 ps after the mean arrival at the
-top's own registers and banks (specification, section Clocks and test). The
-script adds a ``BUFx12_ASAP7_75t_L`` in front of a partition's clock pin, at
-the south edge of the band, one a round for up to eight rounds, until its
-registers lie within 12 ps of the top's mean at SS. A buffer that leaves the
-partition's registers less than 2 ps before the top's mean at FF is taken
-out again, because the ``eq_*`` nets reach the partitions from their port
-buffers in the south strip and carry no hold buffer. The partition's
-register latency comes from ``build/abstract/rsd_channel_<corner>.latency_ps``.
-In run F, as in runs C to E, the balance kept four delay buffers on each
-partition and took the fifth out again at FF. On the placement estimate
-that left the partitions' registers 22.0 to 23.0 ps before the top's mean at
-SS and 6.7 to 7.6 ps before it at FF (``build/logs/cts-top.log``,
-``5_1_cts.balance.txt``).
+The top's own registers and banks get a trunk of their own too, a
+one-dimensional H-tree along the middle row of the band. It starts at a
+``BUFx12_ASAP7_75t_L`` at the ``core_clk`` pin (``clock_trunk_root``) and
+splits in two at each level down to eight taps (``clock_tap_0`` to
+``clock_tap_7``), with a repeater wherever a stretch exceeds 60 um. Every
+tap is therefore reached through seven ``BUFx12_ASAP7_75t_L`` and 251 um of
+wire. Every clock gate that ``core_clk`` feeds and every leaf driver above
+an ungated register or bank is moved to its nearest tap, and the tree
+builder's buffers above them, left without a load, are removed. In run K
+28 clock gates and 23 leaf drivers were moved and 211 tree buffers removed
+(``build/logs/cts-top.log``). The trunk runs on the row at y = 81.0 um,
+with its root at x = 288.576 um and the taps 71.712 um apart from
+x = 109.296 to 539.568 um (``build/rsd_top/final.def``). The westmost tap,
+``clock_tap_0``, fed no gate or leaf driver and was removed with the
+unloaded buffers, so seven taps drive the top.
 
-Last, the port registers are moved towards the mean. A register that a port
-reaches through buffers and inverters alone, and that is clocked more than
-20 ps before the top's mean at SS, gets a ``BUFx12_ASAP7_75t_L`` at its
-clock pin for every 20 ps of its lead beyond 10 ps. Registers on one leaf
-net share their buffers. A port register clocked more than 25 ps after the
-mean is moved up its own branch instead: its clock pin goes to the net
-above it whose driver comes nearest the mean, never past a clock gate,
-never to the clock port's net, within 40 um of the register and with at
-most four registers so moved on one net. In run F, as in run E, the first
-flip-flop of chain 8, ``g_lane[0].u_word_assembler.write_data[32]_reg``,
-and ``g_lane[0].u_word_assembler.assembled[5]_reg`` went to the outputs of
-their clock gates, where they had come 82.0 and 76.3 ps after the mean on
-the placement estimate (``build/logs/cts-top.log``). Once routed they are
-clocked 17.9 and 17.3 ps after the mean at SS
-(``build/signoff/rsd_top/timing/func/SS/sta.tsv``). As in runs D and E,
-19 buffers went in front of 71 early registers: two on each of the eight
-leaf nets of the 70 host output registers, at x = 279.7 to 293.0 um under
-the host port, and three in front of
-``g_lane[3].u_word_assembler.write_data[0]_reg``, the last flip-flop of scan
-chain 8, at x = 549.6 um. On the placement estimate this moved the top's
-mean at SS from 509.2 to 511.6 ps and left the partitions 24.5 to 25.4 ps
-before it at SS and 8.1 to 9.0 ps before it at FF
-(``5_1_cts.balance.txt``). The routed figures are in the table below.
+Every leaf, the registers or banks on one clock net, is then padded up to
+the latest leaf on the trunk at SS. First each gate whose latest leaf comes
+more than 12 ps early gets a chain of ``BUFx2_ASAP7_75t_L`` at its clock
+pin, one buffer for each full 25 ps of the gap. Then, in rounds, each leaf
+more than 8 ps early gets such a chain ahead of its driver, until none is
+early. Where the driver is a gate, or also feeds other buffers or gates,
+a chain of ``BUFx4_ASAP7_75t_L`` goes between the driver and the leaf's
+registers instead. The output banks are padded to 30 ps before the target,
+because their write data inputs need about 50 ps of hold and the registers
+that launch them have setup to spare. In run K the target was 468.2 ps at
+SS, the gate round added 77 buffers and four leaf rounds added 263, 159, 46
+and 7 (``build/logs/cts-top.log``).
+
+The partitions are then balanced to the top, as in release 1.0. Each
+partition's registers must be clocked from 45 ps before to 0 ps after the
+mean arrival at the top's own registers and banks (specification, section
+Clocks and test). The script adds a ``BUFx12_ASAP7_75t_L`` in front of a
+partition's clock pin, at the south edge of the band, one a round for up to
+eight rounds, until its registers lie within 12 ps of the top's mean at
+SS. A buffer that leaves the partition's registers less than 2 ps before
+the top's mean at FF is taken out again, because the ``eq_*`` nets reach
+the partitions from their port buffers in the south strip and carry no hold
+buffer. The partition's register latency comes from
+``build/abstract/rsd_channel_<corner>.latency_ps``. In run K the balance
+kept two buffers on each partition and took the third out again at FF
+(``build/logs/cts-top.log``).
+
+The port registers are no longer moved up their branch or padded on their
+own, as they were in release 1.0. They hang on the trunk and are padded as
+leaves like every other register.
+
+After detailed routing the balance runs again on the routed wires, in two
+passes (``make balance-top``). Each pass extracts the parasitics in a
+session of its own (``flow/extract.tcl``) and measures every leaf and each
+partition at SS and FF. A pass that finds the spread within 55 ps and
+every partition 1 to 43 ps before the top's mean at both corners changes
+nothing. Otherwise a partition after the top's mean at either corner gives
+back the last ``BUFx12_ASAP7_75t_L`` that the clock stage put at its pin,
+and a partition more than 40 ps early at SS and more than 13 ps early at
+FF gets a ``BUFx2_ASAP7_75t_L`` at its clock pin. The leaves are padded
+only where the spread exceeds 55 ps. The target is then the latest routed
+leaf, the banks 30 ps before it, and every leaf more than 10 ps early gets
+the nearest whole number of ``BUFx2_ASAP7_75t_L`` to its gap, each about
+20 ps at SS once routed. Padding the leaves raises the top's mean and so
+moves every partition earlier against it. Only the changed nets and the
+nets of the cells within half a micron of each new cell are routed again
+(``flow/eco_route.tcl``). This balance exists because neither the clock
+stage's estimate nor the global route predicts the routed wires of a
+trunk. In release 1.0 the four partitions were within 1 ps of each other
+at the clock stage and 11 ps apart once routed.
+
+These are the rules of ``80a6ab8`` (``flow/top_balance.tcl``). In
+``8fb95ee``, which run K built, both limits on the spread were 50 ps, so
+run K's second pass padded the leaves again at a spread of 51.7 ps. That
+raised the top's mean by 12.2 ps and left ``u_channel0`` and
+``u_channel1`` outside their window at SS. Run K's balance went as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Top's registers and banks at SS (ps)
+     - Top's mean at SS (ps)
+     - Partitions less the top's mean, SS (ps)
+     - Partitions less the top's mean, FF (ps)
+   * - clock stage (estimate)
+     - 434.3 to 479.6 (45.3)
+     - 470.4
+     - -25.1 to -24.0
+     - -7.1 to -6.1
+   * - routed
+     - 397.9 to 470.2 (72.3)
+     - 452.7
+     - -23.3 to -14.5
+     - -8.3 to +0.2
+   * - pass 1, 170 leaf buffers, ``u_channel2``'s clock stage buffer taken
+       out
+     - 431.8 to 483.5 (51.7)
+     - 470.5
+     - -54.6 to -34.8
+     - -23.1 to -12.4
+   * - pass 2, 123 leaf buffers and a ``BUFx2_ASAP7_75t_L`` at
+       ``u_channel2`` and at ``u_channel3``
+     - 449.4 to 494.3 (44.9)
+     - 482.7
+     - -49.3 to -24.8
+     - -21.3 to -9.9
+   * - final, after the ECO
+     - 450.2 to 495.0 (44.8)
+     - 483.4
+     - -49.6 to -25.0
+     - -21.5 to -9.9
+
+The clock stage's figures come from
+``build/rsd_top/reports/5_1_cts.balance.txt``, those of the routed top and
+of the first pass from ``build/logs/balance-top.log``, and the final ones
+from ``build/rsd_top/reports/7_final.balance.txt``. Each pass reports the
+state it starts from, so the result of the second pass was measured
+afterwards on run K's database, as the run record *Release 1.1: the top's
+clock distribution* gives it.
 
 Insertion delays
 ~~~~~~~~~~~~~~~~
@@ -265,7 +372,8 @@ a source latency of 0 and without port drivers. Their clock tree paths
 therefore run from the clock pin. The sign-off figures include a
 ``BUFx2_ASAP7_75t_L`` driving the clock port.
 
-Partition, run B's routed database:
+Partition, run K. Run B's routed database gave the same figures in every
+row:
 
 .. list-table::
    :header-rows: 1
@@ -295,13 +403,14 @@ Partition, run B's routed database:
 and the mean late arrival over the registers, in place of the earliest and
 the latest register. The middle of the model's range then lies within
 0.1 ps of the measured register mean at every corner, against the
-specification's 5 ps either way. These are the models that runs C to F of
-the top were built and signed off on. Run F wrote them again from its own
-routed partition, identical to run B's (``build/abstract/``), and
-``make handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D
-and F. The top is balanced to the measured mean, not to the model.
+specification's 5 ps either way. Runs C to F built and signed off the top
+on run B's models. Runs F and K wrote them again from their own routed
+partitions (``build/abstract/``), with the same latencies and clock tree
+paths, and run K built and timed its top on those it wrote. ``make
+handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D, F and
+K. The top is balanced to the measured mean, not to the model.
 
-Top, run F:
+Top, run K:
 
 .. list-table::
    :header-rows: 1
@@ -313,48 +422,49 @@ Top, run F:
      - File
    * - ``core_clk`` mean arrival at the top's registers and banks, port
        driven by a BUFx2
-     - 483.2
-     - 287.9
-     - 358.7
+     - 483.4
+     - 284.8
+     - 357.5
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` arrival range at the top's 1,679 registers and banks
-     - 396.8 to 600.1
-     - 235.0 to 362.5
+     - 450.2 to 495.0
+     - 263.7 to 294.9
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - partitions' register mean less the top's mean
-     - -15.7 to -2.0
-     - -4.9 to +7.1
+     - -49.6 to -25.0
+     - -21.5 to -9.9
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - ``ring_clk`` mean arrival at the ring registers, port driven by a
        BUFx2
-     - 374.3
-     - 221.5
-     - 276.9
+     - 375.5
+     - 222.4
+     - 277.9
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` model clock tree path, rising edge, min to max
-     - 364.3 to 580.4
-     - 219.6 to 354.0
-     - 272.2 to 436.1
+     - 193.2 to 471.0
+     - 122.5 to 284.4
+     - 148.4 to 353.0
      - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
    * - ``ring_clk`` model clock tree path, rising edge, min to max
-     - 331.1 to 367.4
-     - 201.2 to 220.8
-     - 248.4 to 274.2
+     - 329.5 to 371.1
+     - 200.0 to 223.2
+     - 246.9 to 277.0
      - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
 
 The top's models (``flow/top_views.tcl``) give the earliest and the latest
-register as written, without the restatement to the mean that the
-partition's models get, and without the port driver. Their ``core_clk``
-range is therefore 216.2 ps wide at SS.
+clock tree path as the model writer finds them, without the restatement to
+the mean that the partition's models get, and without the port driver.
+Their ``core_clk`` range is 277.8 ps wide at SS, where the top's registers
+and banks span 44.8 ps, so the earliest path ends at a clock pin other than
+those registers and banks. Which pin it is was not traced.
 
-Sign-off measured 44.6 ps of clock slew at TT at the top in run F, and
-19.8 ps in the partition in run B. The port registers of ``core_clk`` at the
-top lay up to 23.2 ps from the mean at SS in run F, against the 56.8 ps
-that sign-off allows, and those of ``ring_clk`` up to 14.0 ps. In run B
-the partition's port registers lay up to 23.0 ps from its own mean
-(``report.json``).
+Sign-off measured 41.5 ps of clock slew at TT at the top and 19.8 ps in the
+partition. The port registers of ``core_clk`` at the top lay up to 7.6 ps
+from the mean at SS, against the 56.8 ps that sign-off allows, and those of
+``ring_clk`` up to 18.6 ps. The partition's port registers lay up to
+23.0 ps from its own mean, as in run B (``report.json``).
 
 Port budgets
 ------------
@@ -365,15 +475,15 @@ the installed ``signoff`` command provides). An outside register is
 therefore taken to be clocked at the same time as the block's average
 register. The written SDC expresses this
 with ``-reference_pin`` on the register clock pin nearest that mean, which
-was ``beat_data[65]_reg/CLK`` for ``core_clk`` and ``ring_mode[0]_reg/CLK``
-for ``ring_clk`` at the top (``build/rsd_top/final.sdc``, run F), and
-``rs_first_reg/CLK`` in the partition
-(``build/handoff/rsd_channel/rsd_channel.sdc``, run B). Sign-off picks the
-nearest register again at each corner once the parasitics are read. In run
-F it took ``u_counter_snapshot.snapshot[86]_reg/CLK`` at SS,
-``u_counter_snapshot.snapshot[13]_reg/CLK`` at TT and
-``g_lane[3].u_word_assembler.write_address[5]_reg/CLK`` at FF for
-``core_clk`` (``build/signoff/rsd_top/timing/*/*/effective.sdc``). Inputs
+was ``g_lane[0].u_word_assembler.complete[0]_reg/CLK`` for ``core_clk`` and
+``ring_mode[10]_reg/CLK`` for ``ring_clk`` at the top
+(``build/rsd_top/final.sdc``), and ``rs_first_reg/CLK`` in the partition,
+as in run B (``build/handoff/rsd_channel/rsd_channel.sdc``). Sign-off picks
+the nearest register again at each corner once the parasitics are read.
+For ``core_clk`` it took ``g_lane[0].u_descrambler.port_seed[1]_reg/CLK``
+at SS, ``beat_data[20]_reg/CLK`` at TT and
+``u_host_reassembly.candidate[0]_reg/CLK`` at FF
+(``build/signoff/rsd_top/timing/*/*/effective.sdc``). Inputs
 are driven by a ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
 
 Top (``constraints/rsd_top.sdc``, with the mode files ``rsd_top_func.sdc``
@@ -472,17 +582,18 @@ The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of
 hold inside the partition, because those nets reach the partition from a
 port buffer of the top or from the neighbouring partition without a hold
 buffer, and the top's derate slows the capturing clock against the top's
-reference. In run F every ``eq_*`` net runs from its buffer in the south
-strip straight to the partition pin, the 24 ``scan_in*`` nets between
-neighbouring partitions join partition pins alone, and ``scan_in[0]`` to
-``scan_in[7]`` reach ``u_channel0`` from their port buffers
-(``build/rsd_top/final.def``). The partition's ``eq_*`` budget of 500 ps is
-the top's 455 ps plus the short path from the top's pin through its buffer.
+reference. In run K, as in run F, every ``eq_*`` net runs from its buffer
+in the south strip straight to the partition pin, the 24 ``scan_in*`` nets
+between neighbouring partitions join partition pins alone, and
+``scan_in[0]`` to ``scan_in[7]`` reach ``u_channel0`` from their port
+buffers (``build/rsd_top/final.def``). The partition's ``eq_*`` budget of
+500 ps is the top's 455 ps plus the short path from the top's pin through
+its buffer.
 The derivation of
 the budgets is in the specification, section Timing budgets.
 
 The top's timing models give the budgets at the pins, counted from the
-clock pin with the clock tree included and without the port driver. Run F's
+clock pin with the clock tree included and without the port driver. Run K's
 models (``build/handoff/rsd_top/rsd_top_<corner>.lib``) give the following
 worst arcs of each group. A negative setup means that the data may arrive
 after the clock edge at the pin. Outputs are given at the 4 fF load of the
@@ -498,40 +609,40 @@ runs.
      - FF, setup / hold (ps)
    * - ``eq_data``, ``eq_valid`` in
      - ``core_clk``
-     - -224.0 / 302.2
-     - -163.7 / 210.3
+     - -186.3 / 275.0
+     - -141.9 / 187.9
    * - ``host_ready`` in
      - ``core_clk``
-     - -100.0 / 343.6
-     - -80.8 / 218.1
+     - -87.2 / 327.7
+     - -77.8 / 206.1
    * - ``scan_in[0]`` to ``scan_in[9]`` in
      - ``core_clk``
-     - -210.0 / 345.6
-     - -142.1 / 216.1
+     - -163.2 / 360.4
+     - -106.2 / 220.2
    * - ``scan_en`` in
      - ``core_clk``
-     - 192.9 / 403.9
-     - 127.5 / 240.6
+     - 185.7 / 400.5
+     - 144.4 / 228.6
    * - ``scan_en`` in
      - ``ring_clk``
-     - 153.8 / 233.5
-     - 59.4 / 140.9
+     - 157.8 / 229.4
+     - 61.8 / 137.2
    * - ``ring_in_valid``, ``ring_in_data`` in
      - ``ring_clk``
-     - -111.1 / 233.5
-     - -55.6 / 143.7
+     - -116.9 / 223.7
+     - -58.6 / 136.1
    * - ``scan_in[10]`` in
      - ``ring_clk``
-     - -170.8 / 214.6
-     - -98.3 / 123.8
+     - -157.4 / 199.8
+     - -86.0 / 111.4
    * - ``core_rst_n`` in (setup only)
      - ``core_clk``
-     - -418.7
-     - -256.7
+     - -399.2
+     - -243.3
    * - ``ring_rst_n`` in (setup only)
      - ``ring_clk``
-     - -103.7
-     - -64.7
+     - -87.2
+     - -53.8
 
 .. list-table::
    :header-rows: 1
@@ -542,20 +653,20 @@ runs.
      - FF, clock to output at 4 fF, min to max (ps)
    * - ``host_*`` out
      - ``core_clk``
-     - 563.1 to 611.4
-     - 329.9 to 358.4
+     - 574.8 to 608.7
+     - 336.5 to 351.6
    * - ``scan_out[0]`` to ``scan_out[9]`` out
      - ``core_clk``
-     - 578.7 to 719.1
-     - 335.6 to 429.3
+     - 592.2 to 704.3
+     - 337.8 to 417.7
    * - ``ring_out_valid``, ``ring_out_data`` out
      - ``ring_clk``
-     - 633.4 to 694.1
-     - 372.7 to 414.2
+     - 639.7 to 703.5
+     - 375.5 to 423.1
    * - ``scan_out[10]`` out
      - ``ring_clk``
-     - 636.0 to 641.7
-     - 373.6 to 378.5
+     - 624.9 to 630.2
+     - 366.5 to 370.1
 
 The output figures were interpolated from the models' load tables.
 
@@ -654,10 +765,10 @@ branches became hold misses on the scan paths.
      - 389
      - ring registers and the ring side of the crossings
 
-The lengths come from ``build/rsd_top/reports/scan_chains.txt`` (run F,
-the same chains as run C's placement, which runs D and E kept) and
-``build/rsd_channel/reports/scan_chains.txt`` (run B), which name every
-flip-flop in chain order. In runs C to F chain 8 runs from
+The lengths come from ``build/rsd_top/reports/scan_chains.txt`` and
+``build/rsd_channel/reports/scan_chains.txt`` of run K, which name every
+flip-flop in chain order. The top's chains had the same lengths in runs C
+to F, and the partition's in run B. In runs C to F and K chain 8 runs from
 ``g_lane[0].u_word_assembler.write_data[32]_reg`` to
 ``g_lane[3].u_word_assembler.write_data[0]_reg``, chain 9 from
 ``g_lane[0].u_word_assembler.assembled[5]_reg`` to
@@ -675,28 +786,29 @@ In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
 the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
-``scan_en`` high throughout, so capture was not simulated. In run F the
-same check passed on both levels, with the top's chains as strung by clock
-gate, in the routed netlists (``build/checks/run/scan_shift.log``).
-Sign-off timed ``shift`` mode at +3,674.4 ps of setup at SS and +1.3 ps
-of hold at FF at the top in run F, and at +3,759.2 ps of setup in the
-partition in run B. No test patterns or fault coverage have been
-produced.
+``scan_en`` high throughout, so capture was not simulated. In runs F and K
+the same check passed on both levels, with the top's chains as strung by
+clock gate, in the routed netlists (``build/checks/run/scan_shift.log``).
+Sign-off timed ``shift`` mode at +3,688.5 ps of setup at SS and -0.191 ps
+of hold at FF at the top, on the bank input that fails in ``func`` too, and
+at +3,759.2 ps of setup in the partition, as in run B. No test patterns or
+fault coverage have been produced.
 
 Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
 TT and 0.77 V at FF. Run C built the top's grid below from
-``flow/top_pdn.tcl``, and runs D to F have the same grid. Run B built the
-partition's from ``flow/channel_pdn.tcl`` of ``423708a``.
+``flow/top_pdn.tcl``, and runs D to F and K have the same grid. Run B built
+the partition's from ``flow/channel_pdn.tcl`` of ``423708a``, and run K's
+is the same.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - ``rsd_top``, run F
-     - ``rsd_channel``, run B
+     - ``rsd_top``, runs F and K
+     - ``rsd_channel``, runs B and K
    * - M1, M2
      - rails on the rows of the strip and the band, 0.018 um
      - rails on every row, 0.018 um
@@ -723,12 +835,13 @@ partition's from ``flow/channel_pdn.tcl`` of ``423708a``.
 The pitch is that of one net's straps. Each partition draws its whole
 current through the M7 straps above it, where the top's worst drop lies, so
 the M7, M8 and M9 pitches are half those of run B (10.8, 10.8 and 21.6 um).
-In run F (``build/rsd_top/final.def``, the same grid as run C's) the top
-has 53 ``VDD`` and 53
-``VSS`` straps on M9, with the ``VDD`` straps centred from x = 8.128 um to
-569.728 um and each ``VSS`` strap 2.4 um west of a ``VDD`` strap. Each
+In runs F and K (``build/rsd_top/final.def``, the same grid as run C's)
+the top has 53 ``VDD`` and 53 ``VSS`` straps on M9, with the ``VDD``
+straps centred from x = 8.128 um to 569.728 um and each ``VSS`` strap
+2.4 um west of a ``VDD`` strap. Each
 strap forms three pin shapes, 159 on each net. The partition has 23 M6 pin
-shapes on each net (``build/signoff/rsd_channel/report.json``, run B).
+shapes on each net in runs B and K
+(``build/signoff/rsd_channel/report.json``).
 
 The requirements allow 3% of static IR drop on each rail. The
 specification gives the partition 1.0% and the top 2.0%, because their drops
@@ -744,11 +857,11 @@ the nominal voltage to those straps.
      - ``VDD``
      - ``VSS``
      - File
-   * - partition static IR drop, limit 1.0% (run B)
+   * - partition static IR drop, limit 1.0%
      - 0.46% (3.24 mV)
      - 0.46% (3.23 mV)
      - ``build/signoff/rsd_channel/ir/*.log``
-   * - top static IR drop, limit 2.0% (run F, first sign-off)
+   * - top static IR drop, limit 2.0%
      - 1.08% (7.53 mV), at ``u_channel3``
      - 1.11% (7.75 mV), at ``u_channel1``
      - ``build/signoff/rsd_top/ir/*.log``
@@ -759,10 +872,10 @@ the nominal voltage to those straps.
 
 The power behind these figures comes from the bench's ``workload`` run
 (11,856 ns) at TT with every SRAM macro counted at its Liberty power plus the
-specification's 5 mW. In run B a partition draws 26.9 mW, 22.5 mW of it in
-its three memories. In run F's first sign-off the whole top draws
-139.6 mW, with each partition counted at its own 26.85 mW
-(``build/signoff/*/report.json``). At
+specification's 5 mW. A partition draws 26.9 mW, 22.5 mW of it in its
+three memories, as in run B. The whole top draws 139.5 mW, with each
+partition counted at its own 26.85 mW (``build/signoff/*/report.json``).
+Run F's first sign-off read the same IR drop and 139.6 mW. At
 0.70 V that is about 38 mA a partition and 199 mA for the block. The SS and
 FF power were not run, so no current is given for those corners. These
 figures are estimates, because the memories have a typical view alone and
@@ -779,10 +892,30 @@ What was run
      - Result
      - File
    * - ``signoff run signoff/rsd_channel.toml``
+     - Run K: SIGNOFF PASS, 29 passed, with all 16 items of the record
+       passed. Not applicable were frozen, antenna, rebuilt, levels and
+       faults. Setup +107.4 ps (SS), hold +8.8 ps (FF), 25,511 placed cells,
+       3,503.2 um2 of cells, power 26.85 mW (TT, estimate), IR drop 0.46%,
+       clock slew 19.8 ps and port skew 23.0 ps, the figures of run B.
+     - ``build/signoff/rsd_channel/report.json``
+   * - ``signoff run signoff/rsd_channel.toml``
      - Run F: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna,
        rebuilt, levels, faults. Setup +107.4 ps (SS), hold +8.8 ps (FF),
        every figure as in run B, where ``lock`` was not applicable.
      - ``build/signoff/rsd_channel/report.json``
+   * - ``signoff run signoff/rsd_top.toml``
+     - Run K: SIGNOFF FAIL, 28 passed. ``slack`` failed on hold at FF in
+       both modes, -0.191 ps at the input ``wd_in[0]`` of
+       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro`` from
+       ``g_lane[3].u_word_assembler.write_data[0]_reg``, 1 of 4,618
+       endpoints. ``record`` failed on the cell area, 1,588.1 um2 against
+       the 1,555.3 um2 recorded for release 1.0, 2.1% where 2% is allowed,
+       and its 16 other items passed. Not applicable were frozen, antenna,
+       rebuilt and faults. Setup +101.7 ps (SS), hold +14.7 ps at SS and
+       +9.5 ps at TT, port skew 18.6 ps (SS), clock slew 41.5 ps (TT),
+       power 139.5 mW (TT, estimate), IR drop 1.11%, 11,003 placed cells,
+       DRC and LVS clean.
+     - ``build/signoff/rsd_top/report.json``
    * - ``signoff run signoff/rsd_top.toml``
      - Run F: SIGNOFF FAIL, 28 passed; failed: clocks, on its pending row
        for port skew alone, under which nothing fails any more; open:
@@ -798,14 +931,25 @@ What was run
        drop. Commit ``0b643da`` runs the partition's sign-off before the
        top's. At ``0b643da``, on the same build with no flow stage redone:
        SIGNOFF PASS, 30 passed, with the record equal on all 17 rows. The
-       power and IR figures in these notes are run F's first sign-off's,
+       power and IR figures of release 1.0 are run F's first sign-off's,
        which the record of the third matched.
      - ``build/signoff/rsd_top/report.json``
    * - ``signoff run ... --release``
      - ``rsd_channel`` on run F's build: SIGNOFF PASS, 29 passed.
        ``rsd_top``: started, and its verdict lost when the machine was shut
-       down during the run; not recorded.
+       down during the run; not recorded. Not run on run K's build.
      - ``build/signoff/release-rsd_channel/``
+   * - ``tests/run_checks.sh``
+     - Run K: 15 passed, 2 failed (flat timing and the targets check),
+       every bad input failing as it should. The comparison with the
+       pre-change design, the four-state reset check of the RTL, the
+       synthesized and the final netlists, the search for the withdrawn
+       shape, the scan shift and the top's floorplan check passed. Flat
+       timing failed on hold (below), and the targets check on
+       ``u_channel0`` and ``u_channel1`` at SS (see Known limits). The
+       search ran before ``make handoff`` and did not cover the hand-off
+       views.
+     - ``build/checks/run/``
    * - ``tests/run_checks.sh``
      - Run F: 16 passed, 1 failed (the targets check), every bad input
        failing as it should. The four-state reset check of the final
@@ -818,19 +962,29 @@ What was run
        before the machine was replaced.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
+     - Run K: FAIL, 4 faults. Setup +107.4 ps (``func``, SS). Hold -5.3 ps
+       at SS and -3.7 ps at FF, both from ``scan_in[8]`` to
+       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, the first
+       flip-flop of scan chain 8, and +15.7 and +5.2 ps on the paths
+       across the partition boundary. In ``shift`` hold was +19.7 ps at SS
+       and +4.9 ps at FF (``build/checks/run/flat_timing.log``).
+     - ``build/flat/*.txt``
+   * - flat timing, the four partitions linked under the top
      - Run F: setup +107.4 ps (``func``, SS); hold +24.3 ps at SS and
        +1.3 ps at FF, and +33.6 and +13.1 ps on the paths across the
        partition boundary (``build/checks/run/flat_timing.log``).
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - Run F: pass at both levels.
+     - Runs F and K: pass at both levels.
      - ``build/checks/run/scan_shift.log``
    * - ``make handoff``
      - Run B: the views of both levels written. Run D: the top's views
        written from its final database, and the partition's copied again
        from run B's database with the restated models. Run F: the views
        of both levels written from its own databases, the partition's the
-       same as run B's but for the dates in the GDS and SPEF.
+       same as run B's but for the dates in the GDS and SPEF. Run K: the
+       views of both levels written from its own databases, the partition's
+       models the same files as its ``build/abstract/``.
      - ``build/handoff/``
 
 Hold is repaired at the clock stage, at global route and in the ECO. These
@@ -840,7 +994,7 @@ output reaches 18 ps of hold uncertainty, 10 ps more than the SDC
 at FF on one such path, where the top with the partition's timing model
 read +3.2 ps. Which part of the path the model leaves out was not traced,
 so the margin is taken at the top. The final reports and sign-off read the
-SDC alone. Run F's top holds 2,173 hold buffers
+SDC alone. Run F's top holds 2,173 hold buffers and run K's 2,179
 (``build/rsd_top/reports/7_final.cells.txt``).
 
 The top's ECO in run F first repaired hold with the fast corner alone, as
@@ -851,11 +1005,21 @@ The pass on both corners that followed read +103.0 ps of setup and
 +20.6 ps of hold at SS and found nothing to repair
 (``build/logs/eco-top.log``).
 
+In run K the ECO at FF alone read -1.2 ps with the boundary margin. It put
+45 hold buffers on 54 endpoints, towards its target of 5 ps, and routed
+98 nets and 718 nets of their neighbours again in 1,574 s. Once routed,
+the bank input ``wd_in[0]`` named above read -0.2 ps at FF. The pass on
+both corners that followed read +88.7 ps of setup and +14.7 ps of hold at
+SS and found nothing to repair (``build/logs/eco-top.log``). Since
+``80a6ab8`` the ECO repairs hold at FF in two rounds, each on a new
+extraction, so that the second round repairs what the first round's route
+moved.
+
 Sign-off left these out or judged them in part:
 
 * Power and IR drop were analysed at TT alone.
 * The DRC deck ran on 36 of the partition's 98 windows and 116 of the
-  top's 580 in run F, as ``signoff`` samples them.
+  top's 580 in runs F and K, as ``signoff`` samples them.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, and no device was extracted. The memories are black
   boxes taken as their LEF pins in DRC and LVS.
@@ -864,7 +1028,7 @@ Sign-off left these out or judged them in part:
 * The kit has no antenna rules.
 * The crossing check is structural and did not search ``shift`` mode.
 * ``lock`` was not applicable in run B's clean clone. It passed at both
-  levels in run F.
+  levels in runs F and K.
 * Nothing was timed at chip level, and no test patterns were generated.
 
 Estimates: every power, current and IR figure, and the timing of every path
@@ -879,46 +1043,79 @@ Known limits
    :header-rows: 1
 
    * - Item
-     - Figure, run F
+     - Figure
      - Effect on integration
-   * - spread of the clock at the top's own registers and banks
-     - 396.8 to 600.1 ps at SS (203.3 ps), against the specification's
-       60 ps (``7_final.balance.txt`` and the targets check). The tree
-       builder's gated branches reach their registers at different times,
-       and some leaves run up to 173 um with repeaters that repair added
-       after balancing (run record *Top closure (runs C and D)*, run E).
-     - None at the pins. The port registers lie within 23.2 ps of the
-       mean at SS, and the paths inside the top meet setup and hold.
+   * - hold of the top at FF
+     - Run K: -0.191 ps at ``wd_in[0]`` of
+       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``, 1 of 4,618
+       endpoints, in both modes (``build/signoff/rsd_top/report.json``).
+       The ECO at FF repaired hold to 5 ps, and the route of its own
+       changes left this input at -0.2 ps. ``80a6ab8`` repairs hold at FF
+       in a second round for this reason.
+     - The top of run K is not signed off. The path runs from a register
+       of the top to a bank and touches no pin of the block.
+   * - record of the top
+     - Run K: cell area 1,588.1 um2 against the 1,555.3 um2 of release 1.0,
+       2.1% where the record allows 2% (``record``).
+     - None at the pins.
    * - partitions' clock against the top's mean
-     - ``u_channel0`` 7.15 ps and ``u_channel1`` 5.97 ps after the top's
-       mean at FF, against the specification's window from 45 ps before to
-       0 ps after it (the targets check). At SS all four lie 2.0 to 15.7 ps
-       before it. The trunk is laid out symmetrically, but the router put
-       ``partition_clock_west_net`` on M4 for all its 143.9 um and
-       ``partition_clock_east_net`` 71.0 um on M4 and 71.9 um on M6, so
-       the west pair is clocked about 11 ps later than the east pair
-       (``build/rsd_top/final.def``). With the top's clocks held to M5 and
-       above, the west pair still came 13 to 22 ps late once routed (run
-       record *Top closure (runs C and D)*, experiment G), so the balance
-       has to be set on the extracted route.
-     - Hold on the partition's ``eq_*`` and ``scan_in*`` inputs rests on
-       the 25 ps that its -25 ps minimum delay keeps. Flat timing across
-       the boundary passes at FF with 13.1 ps to spare.
+     - Run K: ``u_channel0`` 47.7 ps and ``u_channel1`` 49.3 ps before the
+       top's mean at SS after the route-stage balance, and 47.8 and 49.6 ps
+       in the final database (``7_final.balance.txt`` and the targets
+       check), against the specification's window from 45 ps before to
+       0 ps after it. ``u_channel2`` and ``u_channel3`` lie 38.1 and
+       25.0 ps before it, and at FF all four lie 9.9 to 21.5 ps before it.
+       The second balance pass of ``8fb95ee`` padded the leaves at a
+       spread of 51.7 ps and so raised the top's mean by 12.2 ps.
+     - Flat timing across the partition boundary meets setup by 144.8 ps
+       at SS and hold by 5.2 ps at FF (``build/flat/func_*.txt``).
+   * - spread of the clock at the top's own registers and banks
+     - Run K: 44.9 ps at SS after the route-stage balance, and 44.8 ps
+       (450.2 to 495.0 ps) in the final database
+       (``7_final.balance.txt`` and the targets check), against the
+       specification's 60 ps. Met.
+     - None. The port registers of ``core_clk`` lie within 7.6 ps of the
+       mean at SS.
+   * - hold buffers at the top
+     - Run K: 2,179, against an aim below 700. The clock stage left 1,038,
+       global route raised them to 2,130 and the ECO to 2,179
+       (``build/rsd_top/reports/*.cells.txt``). Run F had 2,173.
+     - None at the pins.
+   * - flat timing across the hierarchy
+     - Run K: hold -5.3 ps at SS and -3.7 ps at FF from ``scan_in[8]`` to
+       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, the first
+       flip-flop of scan chain 8 (``build/checks/run/flat_timing.log``).
+       Sign-off of the top alone passes that path at both corners.
+     - The cause was not traced. The path lies in the top alone and
+       crosses no partition pin.
+   * - release 1.1
+     - Not cut. ``80a6ab8`` has been tried on run K's database alone
+       (trials M and N) and has not yet been built from a clean checkout.
+     - The views in ``build/handoff/`` are run K's and are not signed off.
    * - rows of ``signoff/pending``
      - Run F's sign-off, on commit ``c4ca402``, failed the row for port
        skew, because nothing failed under it, and kept ``record`` open
        under its row. These rows and the one for flat timing were taken
        out once run E passed and its record was written. The row for the
-       targets check stays, with the two items above.
+       targets check stays.
      - none
 
 The clock skew at the port registers, which failed sign-off in run D at
-68.9 ps, passes at 23.2 ps in run F. Flat timing across the hierarchy,
-which failed by 3.9 ps of hold in run D, passes too.
+68.9 ps, passed at 23.2 ps in run F and passes at 18.6 ps on ``ring_clk``
+and 7.6 ps on ``core_clk`` in run K. Flat
+timing across the hierarchy, which failed by 3.9 ps of hold in run D,
+passed in run F and fails again in run K, on the path above.
 
-Run F's top is routed to GDS and passes ``signoff`` (SIGNOFF PASS at
-``0b643da``), while the project's targets check still fails on the two
-clock targets above. Its hand-off views are in ``build/handoff/rsd_top/``.
+Release 1.0's top, as run F built it, passes ``signoff`` (SIGNOFF PASS at
+``0b643da``), while the project's targets check fails on two of its clock
+targets. Its registers and banks were clocked from 396.8 to 600.1 ps at SS
+(203.3 ps), because the tree builder's gated branches reached them at
+different times. ``u_channel0`` and ``u_channel1`` were clocked 7.15 and
+5.97 ps after the top's mean at FF, because the router laid the west half
+of the partitions' trunk on M4 alone (run F, ``7_final.balance.txt`` and
+the targets check). Release 1.1's clock distribution and its balance on the
+extracted route were made for these two. Run K's top is routed to GDS and
+fails ``signoff`` on the two items above.
 
 Rebuilding the views
 --------------------
@@ -935,8 +1132,8 @@ Each make stage is redone when the content of its inputs changes.
    * - ``make -k signoff``
      - both levels from the RTL to GDS, ECO stages included, ``signoff run``
        on both levels and then ``tests/run_checks.sh``, in some hours. The
-       top's ECO repairs hold at FF alone first and then runs at both
-       corners.
+       top's ECO repairs hold at FF alone in two rounds first and then runs
+       at both corners.
    * - ``make handoff``
      - every hand-off view in ``build/handoff/``, building whatever is
        missing first

@@ -545,13 +545,19 @@ a trunk of its own.
      - clock nets on M4 to M7, estimated as M5 at the clock stage
    * - balance on the route
      - after detailed routing, two passes, each on the parasitics extracted
-       from the routed wires in a session of its own: the target is then the
-       latest routed leaf, every leaf and bank is padded as above, a
-       partition more than 40 ps early at SS and more than 10 ps early at FF
-       gets a ``BUFx12`` at its pin, and a partition after the top's mean at
-       either corner gives back the ``BUFx12`` that the clock stage put at
-       its pin; only the nets that changed, and the nets of the cells beside
-       each new cell, are routed again
+       from the routed wires in a session of its own; a pass that finds the
+       spread within 55 ps and every partition 1 to 43 ps before the top's
+       mean at both corners changes nothing; otherwise, where the spread
+       exceeds 55 ps, the target is the latest routed leaf and every leaf
+       and bank more than 10 ps early gets the nearest whole number of
+       ``BUFx2`` (19 to 20 ps each at SS once routed); within 55 ps the
+       leaves stay as they are, since padding them raises the top's mean
+       and moves every partition earlier against it; a partition more
+       than 40 ps early at SS and more than 13 ps early at FF gets a
+       ``BUFx2`` at its pin, and a partition after the top's mean at either
+       corner gives back the ``BUFx12`` that the clock stage put at its pin;
+       only the nets that changed, and the nets of the
+       cells within half a micron of each new cell, are routed again
 
 The target is the latest leaf on the trunk at SS, so the balance only adds
 delay, and a leaf that ends after the target never becomes a new target at

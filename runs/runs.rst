@@ -230,5 +230,58 @@ memories.
      - 0
      - 1,555
      - ``c4ca402``, judged again at ``0b643da``
+   * - `top, run H (release 1.0 again) <sign-off-history.rst>`_
+     - ``rsd_top``
+     - GDS from a clean checkout, SIGNOFF PASS, ``--release`` PASS
+     - +108.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 1,555
+     - ``b8429c7``
+   * - `top, trial I <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - final, ``signoff --only timing`` PASS
+     - +89.9
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 1,593
+     - ``bf9a1a0``
+   * - `top, run J <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - ECO; the machine was restarted before sign-off, build lost
+     -
+     -
+     - -0.2 (flow's report, FF)
+     -
+     -
+     -
+     - ``2b89837``, ECO of ``ed571f5``
+   * - `partition, run K <rsd_top-clock-1.1.rst>`_
+     - ``rsd_channel``
+     - GDS from a clean checkout, SIGNOFF PASS
+     - +107.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,503
+     - ``8fb95ee``
+   * - `top, run K <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - GDS from a clean checkout, SIGNOFF FAIL (hold at FF, record)
+     - +101.7
+     - 0
+     - -0.191
+     - 0
+     - 0
+     - 1,588
+     - ``8fb95ee``
+   * - `top, trial N <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - @TRIALN_ROW@
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.
