@@ -239,7 +239,8 @@ covers each finding (``runs/rsd_top-clock-1.1.rst``).
      - high
      - A partition after the top's mean at either corner gives back the
        ``BUFx12`` that the clock stage put at its pin.
-     - run K's balance passes (no partition was late)
+     - run K's first balance pass: ``u_channel2``, +0.2 ps at FF once
+       routed, gave its buffer back
    * - C4
      - The banks had no stated target on the route.
      - high
@@ -254,8 +255,10 @@ covers each finding (``runs/rsd_top-clock-1.1.rst``).
        partition's model, the top repairs the 192 registers that a
        partition's output reaches with 10 ps of hold uncertainty over the
        SDC's, and sign-off judges them.
-     - run K's ``signoff`` slack check and flat timing in
-       ``tests/run_checks.sh``
+     - run K's flat timing in ``tests/run_checks.sh`` failed the case:
+       with two partitions 48 to 50 ps early, hold from ``scan_in[8]`` to
+       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI`` read -5.3 ps
+       at SS; trial N, with the partitions 12.6 to 36.7 ps early, passed
    * - C6
      - The leaves are balanced at SS alone, and nothing bounds them at FF.
      - medium
@@ -308,5 +311,7 @@ covers each finding (``runs/rsd_top-clock-1.1.rst``).
        of its window.
      - high
      - The leaves are padded only where the spread exceeds 50 ps; within
-       it a pass only pads or releases the partitions' pins (``8fb95ee``).
-     - run K's balance passes
+       it a pass only pads or releases the partitions' pins (``8fb95ee``,
+       at 55 ps since ``80a6ab8``).
+     - run K (the failing case again at 51.7 ps under the 50 ps limit of
+       ``8fb95ee``); trial M

@@ -574,5 +574,47 @@ The final reports read setup +99.0 ps at SS and hold +5.1 ps at FF and
      - -36.7 to -12.5 ps
      - -14.2 to -3.1 ps
 
-@TRIALN_SIGNOFF@
+``signoff run signoff/rsd_top.toml --record`` on trial N's layout, with
+run K's partition sign-off beside it, gave SIGNOFF PASS, 29 passed
+(``build/signoff/trialN-rsd_top/report.json``). Because the run wrote the
+record, ``record`` was not compared; against 1.0's record its cell area of
+1,578.5 um2 lies 1.5% above. ``tests/run_checks.sh flat_timing targets``
+on the same build passed 4 of 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run K
+     - Trial N
+   * - setup at SS, both modes
+     - +101.7 ps
+     - +114.9 ps
+   * - hold at FF; SS
+     - -0.191 ps; +14.7 ps
+     - +5.1 ps; +16.7 ps
+   * - placed cells (area); hold buffers
+     - 11,003 (1,588.1 um2); 2,179
+     - 10,871 (1,578.5 um2); 2,170
+   * - power at TT; the top's clock network
+     - 139.54 mW; 1.43 mW
+     - 139.51 mW; 1.40 mW
+   * - clock slew at TT; port skew
+     - 41.5 ps; 18.6 ps
+     - 41.5 ps; 18.5 ps
+   * - IR drop
+     - 1.11%
+     - 1.11%
+   * - flat timing, hold in ``func`` at SS; FF
+     - -5.3 ps; -3.7 ps
+     - +15.3 ps; +5.1 ps
+   * - targets: spread at SS; partitions at SS; at FF
+     - 44.77 ps; -49.61 to -24.98 ps; -21.51 to -9.93 ps
+     - 52.68 ps; -36.71 to -12.55 ps; -14.24 to -3.10 ps
+
+Trial N is not a release run. It ran the stages by hand on a copy of run
+K's build, and the ECO's route depends on the thread timing of the
+router, so a clean run of ``80a6ab8`` will not repeat it to the
+picosecond. Run J and run K routed the same clock stage to spreads
+1.1 ps apart.
 

@@ -282,6 +282,13 @@ memories.
      - ``8fb95ee``
    * - `top, trial N <rsd_top-clock-1.1.rst>`_
      - ``rsd_top``
-     - @TRIALN_ROW@
+     - GDS in the developer's build, SIGNOFF PASS
+     - +114.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 1,579
+     - ``80a6ab8`` on run K's route
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.
