@@ -89,7 +89,7 @@ Every figure is run K's, `make -k -j2 signoff` from a clean clone of
 | Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | run K, `signoff run` |
 | Power | | partition 26.9 mW, top with four partitions 139.5 mW at TT on the workload (estimates: the memories have a typical view alone) | run K, `signoff run` |
 | Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | 96.7% of mutants at both levels (control 100% partition, 90% top); 100% of lines and branches | run K, `signoff run` |
-| CI (`make test`) | about 20 minutes | @T_CI@ | @T_CI_RUN@ |
+| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 604 s on 15 cores, with an empty `HOME` | `bash .ci/run` in a clean clone of `fac03f9` |
 
 ## What is open
 
