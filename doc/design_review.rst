@@ -314,4 +314,18 @@ covers each finding (``runs/rsd_top-clock-1.1.rst``).
        it a pass only pads or releases the partitions' pins (``8fb95ee``,
        at 55 ps since ``80a6ab8``).
      - run K (the failing case again at 51.7 ps under the 50 ps limit of
-       ``8fb95ee``); trial M
+       ``8fb95ee``); trial M and run L (spread 47.3 ps after the first pass,
+       the second padded only ``u_channel2``'s pin)
+   * - C14
+     - Found in runs J, K and L, not by the review: an ECO round at FF
+       reads ``wd_in[0]`` of ``g_pair[1]`` bank 1 repaired without putting
+       a buffer on its path. A buffer on the other branch of the launching
+       flip-flop's ``QN`` net adds the estimated load of an unrouted wire
+       (7.4 fF for 4.8 fF), and once routed that load and the repair are
+       gone (-0.6 ps in run L).
+     - high
+     - Not yet made. Each round must judge a repaired endpoint by its own
+       path, and buffer the load pin of an endpoint whose path it left
+       unchanged.
+     - run L's ECO and a probe of its second round on ``6_3_eco_hold_1``
+       (the failing case)

@@ -5,9 +5,9 @@ Release 1.0 signs off at both levels, but its top clocks its own registers
 and banks from 396.8 to 600.1 ps at SS, and hold repair pays for the skew.
 This record measures where the 203.3 ps come from, describes the designed
 distribution that replaces the tree builder's tree above the clock gates,
-and gives the release run of 1.1 against 1.0.
+and gives the release run of 1.1 (run L) against 1.0.
 
-Six runs are named here.
+Eight runs are named here.
 
 .. list-table::
    :header-rows: 1
@@ -32,6 +32,12 @@ Six runs are named here.
      - trials of ``80a6ab8``'s balance pass (M) and ECO (N) in the
        developer's build, on a copy of run K's build from its first balance
        pass on
+   * - L
+     - ``make -k -j2 signoff`` from a clean clone of ``4fac176`` (the flow
+       of ``80a6ab8``) with an empty ``build/``, the release run of 1.1
+   * - O
+     - a trial of a step that takes out unneeded hold buffers, on a copy of
+       trial N's build
 
 Cause in release 1.0
 --------------------
@@ -618,3 +624,218 @@ router, so a clean run of ``80a6ab8`` will not repeat it to the
 picosecond. Run J and run K routed the same clock stage to spreads
 1.1 ps apart.
 
+Run L
+-----
+
+Run L is ``make -k -j2 signoff`` from a clean clone of ``4fac176`` (the
+flow of ``80a6ab8``) with an empty ``build/``, left on that commit. Its
+``route-top`` stage was stopped 1,216 s in by the kernel's out-of-memory
+killer, because probe sessions on the developer's build (trial O and
+``scripts/hold_census.tcl``) took the rest of the memory. ``make -k -j2
+signoff`` was started again in the same clone and build. It found every
+earlier stage up to date by the content of its inputs and ran
+``route-top`` again from its start, then every later stage.
+
+The partition came out byte for byte as in run K (``7_final.def``), and
+the top as in run K up to global route (the same timing reports). The
+detailed route of the top is not repeated exactly by the router on four
+threads: run L's has 99,998 vias where run K's had 100,055, and its
+leaves came 1.1 ps closer together. The clock stage, with the same figures
+as run K's (``build/rsd_top/reports/5_1_cts.balance.txt``), left 1,038
+hold buffers, and global route brought them to 2,130.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Top's registers and banks at SS
+     - Partitions against the top's mean, SS; FF
+   * - clock stage (estimate)
+     - 434.3 to 479.6 ps (45.3 ps), mean 470.4 ps
+     - -25.1 to -24.0 ps; -7.1 to -6.1 ps
+   * - routed
+     - 397.8 to 469.0 ps (71.2 ps), mean 452.5 ps
+     - -23.1 to -14.3 ps; -8.1 to +0.3 ps
+   * - balance pass 1: 158 leaf buffers, ``u_channel2``'s clock stage
+       buffer taken out (310 nets, 1,555 s)
+     - 431.7 to 479.0 ps (47.3 ps), mean 468.7 ps
+     - -52.8 to -33.3 ps; -22.0 to -11.5 ps
+   * - balance pass 2: the leaves left as they were, a ``BUFx2`` at
+       ``u_channel2`` (2 nets, 1,527 s), then the ECO; final
+     - 431.5 to 480.5 ps (49.0 ps), mean 469.0 ps
+     - -39.4 to -24.0 ps; -17.3 to -6.9 ps
+
+The ``BUFx2`` moved ``u_channel2`` from 52.8 to 24.0 ps before the top's
+mean at SS. The ECO went as follows (``build/logs/eco-top.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round (route time)
+     - Hold before
+     - Repair
+     - Nets, neighbours' nets
+     - Hold after, routed and extracted
+   * - 1, FF alone (1,378 s)
+     - -4.1 ps at ``g_lane[3].u_descrambler.port_valid_reg/SI``
+     - 41 hold buffers on 46 endpoints
+     - 90, 595
+     - -0.9 ps at ``wd_in[0]`` of ``g_pair[1]`` bank 1
+   * - 2, FF alone (1,363 s)
+     - -0.9 ps
+     - 4 hold buffers on 5 endpoints, read +5.2 ps
+     - 8, 101
+     - -0.6 ps at the same ``wd_in[0]``
+   * - both corners, hold at SS
+     - +10.9 ps at SS
+     - nothing
+     -
+     -
+
+The second round did not change the failing path. A probe session on run
+L's ``6_3_eco_hold_1`` with its SPEF, at FF with the boundary margin as
+the round runs, repeated the repair: the same four buffers, on nets
+``_01777_``, ``_01903_``, ``_01667_`` and ``_01251_``, none of them on the
+path to ``wd_in[0]``. After the repair the timer read that path at +6.5 ps,
+because ``write_data[0]_reg/QN`` now drove 7.4 fF in place of 4.8 fF and
+came 5.8 ps later:
+
+.. code-block:: text
+
+   before repair   4.8   34.3   39.4  289.8 ^ g_lane[3].u_word_assembler.write_data[0]_reg/QN
+                                      318.2 v ...g_bank[1].u_sram.u_macro/wd_in[0]   slack -0.9
+   after repair    7.4   47.7   45.2  295.6 ^ g_lane[3].u_word_assembler.write_data[0]_reg/QN
+                                      325.6 v ...g_bank[1].u_sram.u_macro/wd_in[0]   slack +6.5
+
+The added load is the estimate of a changed net that has no extracted
+wire yet. Once routed the ``QN`` net read 4.8 fF again, and the final
+report and ``signoff`` read -0.6 ps. Runs J and K failed at this endpoint
+by 0.2 ps after the same kind of round. The ECO needs to judge each
+repaired endpoint by its own path: where a round leaves an endpoint's path
+unchanged, a buffer goes at its load pin (``insert_buffer -load_pins``).
+
+``signoff`` on run L's layout (``build/signoff/*/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Failed
+     - Figures
+   * - ``rsd_channel``
+     - SIGNOFF PASS, 29 passed; ``--release`` SIGNOFF PASS, 29 passed
+       (``build/signoff/release-rsd_channel/``)
+     - none; record 16 of 16
+     - the partition of run K, byte for byte
+   * - ``rsd_top``
+     - SIGNOFF FAIL, 29 passed
+     - slack: hold at FF -0.62 ps at ``wd_in[0]`` above, 1 of 4,618
+       endpoints, in both modes
+     - setup +118.2 ps at SS; hold +10.9 ps at SS, +11.6 ps at TT; clock
+       slew 42.7 ps; port skew 18.6 ps; power 139.51 mW, clock network
+       1.40 mW; IR drop 1.11%; 10,867 placed cells (1,578.2 um2, record
+       17 of 17 passed); 2,179 hold buffers; drc, lvs and routing clean
+
+No ``--release`` run and no ``make handoff`` were made on the top, since it
+is not signed off.
+
+``tests/run_checks.sh`` ended with 16 passed and 1 failed, and every check
+failed once on its bad input as it should. ``targets`` passed every line
+(``build/checks/run/targets.log``). ``flat_timing`` failed on hold in
+``func`` mode at FF, -0.6 ps at the same ``wd_in[0]``; at SS hold is
++10.9 ps, setup +107.4 ps, and ``shift`` mode passes.
+
+.. code-block:: text
+
+   PASS  ss spread of the top's registers and banks             48.95 ps  target 0 to 60 ps, 1679 from 431.5 to 480.5 ps
+   PASS  ss registers less top mean, u_channel2                -23.99 ps  target -45 to 0 ps, top mean 469.0 ps
+   PASS  ss registers less top mean, u_channel3                -39.39 ps  target -45 to 0 ps, top mean 469.0 ps
+   PASS  ff registers less top mean, u_channel2                 -6.85 ps  target -45 to 0 ps, top mean 276.9 ps
+   PASS  ff registers less top mean, u_channel3                -17.27 ps  target -45 to 0 ps, top mean 276.9 ps
+   func   ff     worst hold endpoint g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0], slack -0.6
+
+Release 1.0 against run L, on the routed and extracted top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, run H
+     - run L
+   * - spread of the top's registers and banks at SS (at most 60 ps)
+     - 203.3 ps
+     - 48.95 ps
+   * - partitions less the top's mean at SS; FF (-45 to 0 ps)
+     - -15.75 to -2.02 ps; -4.85 to +7.15 ps
+     - -39.39 to -23.99 ps; -17.27 to -6.85 ps
+   * - hold buffers (aim below 700)
+     - 2,173
+     - 2,179
+   * - placed cells of the top (area)
+     - 10,367 (1,555.3 um2)
+     - 10,867 (1,578.2 um2)
+   * - power at TT; the top's clock network
+     - 139.6 mW; 1.50 mW
+     - 139.51 mW; 1.40 mW
+   * - setup at SS; hold at FF
+     - +108.1 ps; +1.3 ps
+     - +118.2 ps; -0.62 ps
+   * - IR drop; port skew; clock slew
+     - 1.11%; 23.2 ps; 44.6 ps
+     - 1.11%; 18.6 ps; 42.7 ps
+
+Every clock target is met, hold buffers are not reduced, and the top fails
+sign-off by 0.62 ps at one endpoint.
+
+Trial O
+-------
+
+Trial O tried a step after the route-stage balance that takes out the hold
+buffers which the final clocks no longer need, on a copy of trial N's
+build (``6_2_balance``, 2,130 hold buffers, hold -4.1 ps at FF before the
+ECO). Each hold buffer, in order of the hold slack through it, was to be
+taken out where that slack less the buffer's own delay on the path stayed
+at least 8 ps at both corners, and the changed nets routed again. By that
+rule, with nothing yet taken out, 1,206 of the 2,130 could go.
+``remove_buffers`` refused every one of
+them (RSZ-0097, "constrained"): once ``find_timing_paths -through`` has run
+on a buffer's pin, this OpenROAD counts the pin as constrained, and a
+search through another pin did not clear it. Two probe sessions without a
+search took out the first 20 hold buffers of the database each, one with
+the extracted SPEF read and one with the boundary margin set as well. With
+``global_route -start_incremental`` running, the removal stopped in the
+router's callback (GRT-0703). Trial O therefore routed
+nothing. The choice and the removal need sessions of their own, with at
+most one buffer taken out on any path, since the second session cannot
+time the first one's removals.
+
+``scripts/hold_census.tcl`` measured what such a step could gain on trial
+N's final top (run L's layout was not measured this way):
+
+.. code-block:: text
+
+   census: final.odb, 2170 hold buffers; hold 13.3 ps at SS, 5.1 ps at FF (extracted)
+   census:   bank wd_in               235
+   census:   logic gate input         937
+   census:   register D               362
+   census:   register SI              636
+   census:     10 to   15 ps, binding at FF   244
+   census:     15 to   20 ps, binding at FF   431
+   census:     20 to   25 ps, binding at FF   456
+   census:     25 to   30 ps, binding at FF   469
+   census:     30 to   35 ps, binding at FF   314
+   estimate: without them, hold -36.2 ps at SS, -32.2 ps at FF
+   estimate: 756 endpoints short of 5 ps of hold, by kind and launch
+   estimate:   bank wd_in from a top register             234
+   estimate:   register D from a partition                109
+   estimate:   register D from a top register             209
+   estimate:   register SI from a top register            195
+   estimate: repair to 5 ps puts back 1400 hold buffers (2170 in the database); hold 9.4 ps at SS, 5.0 ps at FF
+
+The estimate runs on placement wires, which read hold 11.5 ps worse at FF
+than the extracted route (-6.4 against +5.1 ps with every buffer in), so a
+routed repair would likely need fewer than 1,400, which is not a routed
+figure. Even so, the final clocks need about twice the aim of 700: the 234 bank write data inputs want about 50 ps of
+hold each, and the scan and data paths between leaves of different taps
+carry the trunk's derate.

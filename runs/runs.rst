@@ -290,5 +290,25 @@ memories.
      - 0
      - 1,579
      - ``80a6ab8`` on run K's route
+   * - `partition, run L <rsd_top-clock-1.1.rst>`_
+     - ``rsd_channel``
+     - GDS from a clean checkout, SIGNOFF PASS, ``--release`` PASS
+     - +107.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,503
+     - ``4fac176``
+   * - `top, run L <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - GDS from a clean checkout, SIGNOFF FAIL (hold at FF)
+     - +118.2
+     - 0
+     - -0.62
+     - 0
+     - 0
+     - 1,578
+     - ``4fac176``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.
