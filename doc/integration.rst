@@ -11,29 +11,39 @@ ring runs through the block from west to east. Both levels route signals on
 M7 and below, and M8 and M9 carry power.
 
 Release 1.0 is commit ``b8429c7`` and is signed off at both levels.
-Release 1.1 changes the clock distribution of the top alone (see Top clock
-structure) and is not cut. The RTL, the constraints and the pin placement
-are those of release 1.0. This manual describes the flow of release 1.1
-with the figures of run K.
+Release 1.1 is not cut. Its candidate is commit ``4fac176``, built by run
+L, which changes the clock distribution of the top alone (see Top clock
+structure). Its RTL, constraints and pin placement are those of release
+1.0. Its partition is signed off and its top is not (see Known limits). This manual describes
+release 1.1 with the figures of run L.
 
-Run K is ``make -k -j2 signoff`` from a clean clone of commit ``8fb95ee``
+Run L is ``make -k -j2 signoff`` from a clean clone of commit ``4fac176``
 with an empty ``build/``, and it rebuilt both levels from the RTL. Its
-sign-off gave SIGNOFF PASS for ``rsd_channel`` (29 passed, record 16 of
-16) and SIGNOFF FAIL for ``rsd_top`` (28 passed). The top failed on hold
-at FF, -0.191 ps at
+sign-off gave SIGNOFF PASS for ``rsd_channel`` (29 passed, record 16
+of 16) and SIGNOFF FAIL for ``rsd_top`` (29 passed). The top failed on
+hold at FF alone, -0.62 ps at
 ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0]`` on 1 of
-4,618 endpoints, and on its record, because its cell area of 1,588.1 um2
-lies 2.1% above the 1,555.3 um2 of release 1.0 where 2% is allowed
-(``build/signoff/*/report.json``). Run J, an earlier clean run of the same
-flow, was lost before sign-off.
+4,618 endpoints, the endpoint on which run K failed, and its record passed
+(``build/signoff/*/report.json``). The project's own checks passed 16 and
+failed 1, flat timing, on the same bank input (``build/checks/run/``).
+``signoff run --release`` on the same build gave SIGNOFF PASS for
+``rsd_channel`` (29 passed, ``build/signoff/release-rsd_channel/report.json``)
+and was not run on the top, whose sign-off failed.
 
-Commit ``80a6ab8`` then changed two steps after the route. The route-stage
+Commit ``80a6ab8`` changed two steps after the route. The route-stage
 balance pads the leaves only above a spread of 55 ps, and the top's ECO
-repairs hold at FF in two rounds. This change has only been tried on run
-K's database, as trials M and N of the run record *Release 1.1: the top's
-clock distribution*, and has not yet been built from a clean checkout.
-Release 1.1 waits for that clean release run. The specification's clock
-targets, which ``signoff`` does not judge, are given under Known limits.
+repairs hold at FF in two rounds. The change was first tried on run K's
+database, as trials M and N of the run record *Release 1.1: the top's clock
+distribution*, and run L built it from a clean checkout. From ``80a6ab8`` to
+``4fac176`` only the documents, the run records, ``runs/signoff.csv`` and
+``signoff/pending`` changed, so run L ran the flow of ``80a6ab8``. In run L
+the balance brought every clock target of the specification within its
+limit, and the two ECO rounds at FF left the bank input named above at
+-0.6 ps. Run K, ``make -k -j2 signoff`` from a clean clone of ``8fb95ee``
+with an empty ``build/``, had signed off the partition and failed the top on
+one hold endpoint at FF (-0.191 ps) and on its record, with a cell area 2.1%
+above that of release 1.0. Run J, an earlier clean run of that flow, was
+lost before sign-off.
 
 Release 1.0 was built by runs B to F. Run B is ``make signoff`` from a
 clean checkout on the files of commit ``423708a``, followed by ``make
@@ -48,14 +58,20 @@ identical to run B's. The sign-off of release 1.0 is told in the run record
 its clock figures (run record *Release 1.1: the top's clock
 distribution*).
 
-Run K rerouted the partition with the merged detailed-route script, so its
-routed partition is its own and not that of release 1.0. Its sign-off
+Run K rerouted the partition with the merged detailed-route script, so the
+routed partition of release 1.1 is not that of release 1.0. Its sign-off
 figures, register latencies and timing models were compared with run B's
-and are the same wherever these notes give them. The figures in these
-notes are run K's where no other run is named. A figure that run K has not
-measured is marked as run F's or run B's, of release 1.0. Each figure
-names the file under ``build/`` that holds it. Figures that rest on the
-memories' typical-only Liberty view are marked as estimates.
+and are the same wherever these notes give them. Run L routed the
+partition to the same files as run K (``build/rsd_channel/7_final.def``,
+``7_final.v``, ``build/abstract/``), with the same SPEF and GDS but for
+their dates. Its top gave the same timing and cell reports as run K's up
+to global route, and is its own from the detailed route on. The figures in
+these notes are run L's where no other run is named. A figure that run L
+has not measured is marked as run K's, or as run F's or run B's of release
+1.0. Each figure names the file under ``build/`` that holds it. Figures
+that rest on the memories' typical-only Liberty view are marked as
+estimates. The specification's clock targets, which ``signoff`` does not
+judge, are given under Top clock structure.
 
 Outline and placement
 ---------------------
@@ -78,7 +94,7 @@ Outline and placement
        corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 4.032 um
 
 The sizes come from ``build/signoff/*/report.json`` and the placements from
-``build/rsd_top/final.def`` of run K, the same as those of release 1.0
+``build/rsd_top/final.def`` of run L, the same as those of release 1.0
 (run F). The partitions stand 143.424 um apart, which leaves plain channels
 of 10.746 um between them, and no rows lie beside them. Below them,
 separated by their 2 um halo, a strip of three rows runs along the whole
@@ -87,14 +103,14 @@ core from y = 1.08 to 1.89 um. It holds the 132 input buffers of ``eq_*``
 taps and fill. The band along the north edge, 24.84 um high from
 y = 68.58 um, holds the top's other rows and the four output banks
 (``fakeram7_128x64``). Its rows take the top's logic, the buffers of every
-other port and every hold buffer, 2,179 in run K. Each bank stands flush
-with the north core edge above the east half of its channel's partition,
-turned so that its pins face the host port, MY for channels 0 and 1 and R0
-for channels 2 and 3. Their lower left corners lie at y = 71.808 um and
-x = 74.304, 217.728, 409.536 and 552.960 um. ``flow/top_floorplan.tcl`` and
-``flow/channel_floorplan.tcl`` place them by query. Every signal port of the
-top meets a buffer before any other cell (sign-off's ``port_buffers`` item,
-run K).
+other port and every hold buffer, 2,179 in run L as in run K. Each bank
+stands flush with the north core edge above the east half of its channel's
+partition, turned so that its pins face the host port, MY for channels 0 and
+1 and R0 for channels 2 and 3. Their lower left corners lie at y = 71.808 um
+and x = 74.304, 217.728, 409.536 and 552.960 um. ``flow/top_floorplan.tcl``
+and ``flow/channel_floorplan.tcl`` place them by query. Every signal port of
+the top meets a buffer before any other cell (sign-off's ``port_buffers``
+item, run L).
 
 The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
 to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
@@ -111,15 +127,15 @@ each level from its final database as ``place_pin`` commands, edge by edge
 and from the west or south end of each edge. ``make handoff``
 (``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
 and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``. The top's positions
-below are those of run K's ``rsd_top.pins.tcl``, which places every pin
-where runs C to F did.
+below are those of run L's ``build/rsd_top/final.def``, the same as in run
+K's ``rsd_top.pins.tcl``, which places every pin where runs C to F did.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, from the west or south end
-     - Position (um, run K)
+     - Position (um, run L)
    * - south
      - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
        ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
@@ -152,15 +168,16 @@ carry the earlier chip of the cycle, with I in bits 7:0 and Q in bits 15:8,
 and bits 31:16 the later one. The channels run from west to east.
 
 The partition's own pins, which the top's wiring and the hierarchical views
-use, lie as follows (``rsd_channel.pins.tcl`` of run K, the same as run
-B's). ``eq_data[0]`` to ``eq_data[31]`` and ``eq_valid`` run along the west
-half of the south edge (x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie
-on the north edge just west of the centre (x = 54.780 to 64.860),
-``core_clk`` and ``core_rst_n`` at the centre (66.108 and 66.588), and
-``dec_*`` along the east half (68.028 to 130.908). ``scan_in[0]`` to
-``scan_in[7]`` enter on the west edge and ``scan_out[0]`` to ``scan_out[7]``
-leave on the east edge at the same heights (y = 2.556 to 9.516), so that the
-top strings each chain through the four partitions with straight wires.
+use, lie as follows (``build/rsd_channel/7_final.def`` of run L, the same
+file as run K's, whose ``rsd_channel.pins.tcl`` gives run B's positions).
+``eq_data[0]`` to ``eq_data[31]`` and ``eq_valid`` run along the west half
+of the south edge (x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie on
+the north edge just west of the centre (x = 54.780 to 64.860), ``core_clk``
+and ``core_rst_n`` at the centre (66.108 and 66.588), and ``dec_*`` along
+the east half (68.028 to 130.908). ``scan_in[0]`` to ``scan_in[7]`` enter on
+the west edge and ``scan_out[0]`` to ``scan_out[7]`` leave on the east edge
+at the same heights (y = 2.556 to 9.516), so that the top strings each chain
+through the four partitions with straight wires.
 
 Clocks
 ------
@@ -243,7 +260,7 @@ drives one halfway to each pair of partitions
 (``partition_clock_middle_west`` and ``_east``), and each of those drives
 one between the two clock pins of its pair (``partition_clock_west`` and
 ``_east``), so that all four pins are reached through equal lengths.
-In run K the three levels stand at x = 288.576 um, at 216.648 and
+In runs K and L the three levels stand at x = 288.576 um, at 216.648 and
 360.072 um, and at 144.720 and 431.568 um, on the row at y = 68.85 um and
 the middle pair at y = 69.39 um (``build/rsd_top/final.def``).
 
@@ -255,10 +272,10 @@ splits in two at each level down to eight taps (``clock_tap_0`` to
 tap is therefore reached through seven ``BUFx12_ASAP7_75t_L`` and 251 um of
 wire. Every clock gate that ``core_clk`` feeds and every leaf driver above
 an ungated register or bank is moved to its nearest tap, and the tree
-builder's buffers above them, left without a load, are removed. In run K
-28 clock gates and 23 leaf drivers were moved and 211 tree buffers removed
-(``build/logs/cts-top.log``). The trunk runs on the row at y = 81.0 um,
-with its root at x = 288.576 um and the taps 71.712 um apart from
+builder's buffers above them, left without a load, are removed. In run L,
+as in run K, 28 clock gates and 23 leaf drivers were moved and 211 tree
+buffers removed (``build/logs/cts-top.log``). The trunk runs on the row at
+y = 81.0 um, with its root at x = 288.576 um and the taps 71.712 um apart from
 x = 109.296 to 539.568 um (``build/rsd_top/final.def``). The westmost tap,
 ``clock_tap_0``, fed no gate or leaf driver and was removed with the
 unloaded buffers, so seven taps drive the top.
@@ -272,9 +289,9 @@ early. Where the driver is a gate, or also feeds other buffers or gates,
 a chain of ``BUFx4_ASAP7_75t_L`` goes between the driver and the leaf's
 registers instead. The output banks are padded to 30 ps before the target,
 because their write data inputs need about 50 ps of hold and the registers
-that launch them have setup to spare. In run K the target was 468.2 ps at
-SS, the gate round added 77 buffers and four leaf rounds added 263, 159, 46
-and 7 (``build/logs/cts-top.log``).
+that launch them have setup to spare. In run L, as in run K, the target was
+468.2 ps at SS, the gate round added 77 buffers and four leaf rounds added
+263, 159, 46 and 7 (``build/logs/cts-top.log``).
 
 The partitions are then balanced to the top, as in release 1.0. Each
 partition's registers must be clocked from 45 ps before to 0 ps after the
@@ -286,9 +303,9 @@ SS. A buffer that leaves the partition's registers less than 2 ps before
 the top's mean at FF is taken out again, because the ``eq_*`` nets reach
 the partitions from their port buffers in the south strip and carry no hold
 buffer. The partition's register latency comes from
-``build/abstract/rsd_channel_<corner>.latency_ps``. In run K the balance
-kept two buffers on each partition and took the third out again at FF
-(``build/logs/cts-top.log``).
+``build/abstract/rsd_channel_<corner>.latency_ps``. In run L, as in run K,
+the balance kept two buffers on each partition and took the third out
+again at FF (``build/logs/cts-top.log``).
 
 The port registers are no longer moved up their branch or padded on their
 own, as they were in release 1.0. They hang on the trunk and are padded as
@@ -314,11 +331,12 @@ stage's estimate nor the global route predicts the routed wires of a
 trunk. In release 1.0 the four partitions were within 1 ps of each other
 at the clock stage and 11 ps apart once routed.
 
-These are the rules of ``80a6ab8`` (``flow/top_balance.tcl``). In
-``8fb95ee``, which run K built, both limits on the spread were 50 ps, so
-run K's second pass padded the leaves again at a spread of 51.7 ps. That
-raised the top's mean by 12.2 ps and left ``u_channel0`` and
-``u_channel1`` outside their window at SS. Run K's balance went as follows.
+These are the rules of ``80a6ab8`` (``flow/top_balance.tcl``), which run L
+built. In ``8fb95ee``, which run K built, both limits on the spread were
+50 ps, and run K's second pass padded the leaves again at a spread of
+51.7 ps. That raised the top's mean by 12.2 ps and left ``u_channel0`` and
+``u_channel1`` outside their window at SS. Run L's balance went as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -334,35 +352,80 @@ raised the top's mean by 12.2 ps and left ``u_channel0`` and
      - -25.1 to -24.0
      - -7.1 to -6.1
    * - routed
-     - 397.9 to 470.2 (72.3)
-     - 452.7
-     - -23.3 to -14.5
-     - -8.3 to +0.2
-   * - pass 1, 170 leaf buffers, ``u_channel2``'s clock stage buffer taken
+     - 397.8 to 469.0 (71.2)
+     - 452.5
+     - -23.1 to -14.3
+     - -8.1 to +0.3
+   * - pass 1, 158 leaf buffers, ``u_channel2``'s clock stage buffer taken
        out
-     - 431.8 to 483.5 (51.7)
-     - 470.5
-     - -54.6 to -34.8
-     - -23.1 to -12.4
-   * - pass 2, 123 leaf buffers and a ``BUFx2_ASAP7_75t_L`` at
-       ``u_channel2`` and at ``u_channel3``
-     - 449.4 to 494.3 (44.9)
-     - 482.7
-     - -49.3 to -24.8
-     - -21.3 to -9.9
-   * - final, after the ECO
-     - 450.2 to 495.0 (44.8)
-     - 483.4
-     - -49.6 to -25.0
-     - -21.5 to -9.9
+     - 431.7 to 479.0 (47.3)
+     - 468.7
+     - -52.8 to -33.3
+     - -22.0 to -11.5
+   * - pass 2, a ``BUFx2_ASAP7_75t_L`` at ``u_channel2`` and no leaf
+       buffer, then the ECO (final)
+     - 431.5 to 480.5 (49.0)
+     - 469.0
+     - -39.4 to -24.0
+     - -17.3 to -6.9
 
 The clock stage's figures come from
-``build/rsd_top/reports/5_1_cts.balance.txt``, those of the routed top and
-of the first pass from ``build/logs/balance-top.log``, and the final ones
-from ``build/rsd_top/reports/7_final.balance.txt``. Each pass reports the
-state it starts from, so the result of the second pass was measured
-afterwards on run K's database, as the run record *Release 1.1: the top's
-clock distribution* gives it.
+``build/rsd_top/reports/5_1_cts.balance.txt``, the same file as run K's,
+those of the routed top and of the first pass from
+``build/logs/balance-top.log``, where each pass also writes its own report
+(``build/rsd_top/reports/6_2_balance_1.balance.txt`` and
+``6_2_balance.balance.txt``), and the final ones from
+``build/rsd_top/reports/7_final.balance.txt``. Each pass reports the state
+it starts from, so the state after the second pass was not measured before
+the ECO. The second pass found the spread at 47.3 ps, within its 55 ps,
+and left the leaves as they were. Its placement and route of 2 nets and
+5 neighbours' nets took 1,600 s, against 1,640 s for the first pass's
+310 nets and 2,401 neighbours' nets, because the detailed router sweeps
+the whole die in every pass.
+
+Run L's detailed route came out within 1.2 ps of run K's. The routed top
+and the first pass gave run J's figures to the tenth of a picosecond, and
+the first pass padded 158 leaves where run K's padded 170 (run record
+*Release 1.1: the top's clock distribution*). The second pass therefore
+found a spread of 47.3 ps, where run K's found 51.7 ps, and ``u_channel3``
+39.0 ps before the top's mean, inside the 40 ps of the rule, so only
+``u_channel2`` got a ``BUFx2_ASAP7_75t_L``. In trial M, on run K's first
+pass, ``u_channel2`` and ``u_channel3`` got one each. Between the start of
+the second pass and the final database, ``u_channel2``'s registers moved
+29.2 ps later at SS
+(``build/rsd_top/reports/6_2_balance.balance.txt`` and
+``7_final.balance.txt``), where the rule assumes about 20 ps for the buffer.
+The final spread of 49.0 ps at SS lies 3.7 ps below trial N's 52.7 ps, and
+``u_channel3`` stays 39.4 ps before the top's mean, where trial N had it
+12.5 ps before.
+
+The specification's clock targets, which ``signoff`` does not judge, are
+measured on the final database with extracted parasitics by the project's
+targets check (``build/checks/run/targets.log``). Run L meets every one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Run L
+     - Run K
+   * - spread of the top's registers and banks at SS
+     - at most 60 ps
+     - 48.95 ps (431.5 to 480.5 ps)
+     - 44.77 ps
+   * - partitions' registers less the top's mean at SS
+     - -45 to 0 ps
+     - -39.39 to -23.99 ps
+     - -49.61 to -24.98 ps, missed by ``u_channel0`` and ``u_channel1``
+   * - partitions' registers less the top's mean at FF
+     - -45 to 0 ps
+     - -17.27 to -6.85 ps
+     - -21.51 to -9.93 ps
+   * - partition model's insertion less its register mean, SS and FF
+     - -5 to 5 ps
+     - -0.00 and 0.00 ps
+     - -0.00 and 0.00 ps
 
 Insertion delays
 ~~~~~~~~~~~~~~~~
@@ -372,8 +435,8 @@ a source latency of 0 and without port drivers. Their clock tree paths
 therefore run from the clock pin. The sign-off figures include a
 ``BUFx2_ASAP7_75t_L`` driving the clock port.
 
-Partition, run K. Run B's routed database gave the same figures in every
-row:
+Partition, run L. Runs B and K gave the same figures in every row, and
+run L's latency files and models are the same files as run K's:
 
 .. list-table::
    :header-rows: 1
@@ -399,18 +462,19 @@ row:
      - 170.7
      - ``build/signoff/rsd_channel/report.json``
 
-``flow/top_abstract.tcl`` states the model's insertion as the mean early
-and the mean late arrival over the registers, in place of the earliest and
-the latest register. The middle of the model's range then lies within
-0.1 ps of the measured register mean at every corner, against the
-specification's 5 ps either way. Runs C to F built and signed off the top
-on run B's models. Runs F and K wrote them again from their own routed
-partitions (``build/abstract/``), with the same latencies and clock tree
-paths, and run K built and timed its top on those it wrote. ``make
-handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D, F and
-K. The top is balanced to the measured mean, not to the model.
+``flow/top_abstract.tcl`` states the model's insertion as the mean early and
+the mean late arrival over the registers, in place of the earliest and the
+latest register. The middle of the model's range then lies within 0.1 ps of
+the measured register mean at every corner, against the specification's 5 ps
+either way. Runs C to F built and signed off the top on run B's models. Runs
+F, K and L wrote them again from their own routed partitions
+(``build/abstract/``), with the same latencies and clock tree paths, and
+runs K and L built and timed their tops on those they wrote. ``make
+handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D, F and K.
+It has not run on run L's build. The top is balanced to the measured mean,
+not to the model.
 
-Top, run K:
+Top, run L:
 
 .. list-table::
    :header-rows: 1
@@ -422,49 +486,61 @@ Top, run K:
      - File
    * - ``core_clk`` mean arrival at the top's registers and banks, port
        driven by a BUFx2
-     - 483.4
-     - 284.8
-     - 357.5
+     - 469.1
+     - 276.9
+     - 347.2
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` arrival range at the top's 1,679 registers and banks
-     - 450.2 to 495.0
-     - 263.7 to 294.9
+     - 431.5 to 480.5
+     - 253.4 to 286.9
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - partitions' register mean less the top's mean
-     - -49.6 to -25.0
-     - -21.5 to -9.9
+     - -39.4 to -24.0
+     - -17.3 to -6.9
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - ``ring_clk`` mean arrival at the ring registers, port driven by a
        BUFx2
-     - 375.5
-     - 222.4
-     - 277.9
+     - 375.2
+     - 222.2
+     - 277.7
      - ``build/signoff/rsd_top/report.json``
+
+``make handoff`` has not run on run L's build, so the top's timing models
+of release 1.1 have not been written and their clock tree paths are not
+measured. Run K's models (``build/handoff/rsd_top/rsd_top_<corner>.lib``),
+written from run K's own routed top, gave the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run K (ps)
+     - SS
+     - FF
+     - TT
    * - ``core_clk`` model clock tree path, rising edge, min to max
      - 193.2 to 471.0
      - 122.5 to 284.4
      - 148.4 to 353.0
-     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
    * - ``ring_clk`` model clock tree path, rising edge, min to max
      - 329.5 to 371.1
      - 200.0 to 223.2
      - 246.9 to 277.0
-     - ``build/handoff/rsd_top/rsd_top_<corner>.lib``
 
 The top's models (``flow/top_views.tcl``) give the earliest and the latest
 clock tree path as the model writer finds them, without the restatement to
 the mean that the partition's models get, and without the port driver.
-Their ``core_clk`` range is 277.8 ps wide at SS, where the top's registers
-and banks span 44.8 ps, so the earliest path ends at a clock pin other than
-those registers and banks. Which pin it is was not traced.
+Run K's ``core_clk`` range is 277.8 ps wide at SS, where its top's
+registers and banks spanned 44.8 ps, so the earliest path ends at a clock
+pin other than those registers and banks. Which pin it is was not traced.
 
-Sign-off measured 41.5 ps of clock slew at TT at the top and 19.8 ps in the
-partition. The port registers of ``core_clk`` at the top lay up to 7.6 ps
-from the mean at SS, against the 56.8 ps that sign-off allows, and those of
-``ring_clk`` up to 18.6 ps. The partition's port registers lay up to
-23.0 ps from its own mean, as in run B (``report.json``).
+Sign-off measured 42.7 ps of clock slew at TT at the top, 1.2 ps more than
+in run K, and 19.8 ps in the partition. The port registers of ``core_clk``
+at the top lay up to 9.7 ps from the mean at SS, against the 56.8 ps that
+sign-off allows, and those of ``ring_clk`` up to 18.6 ps. The partition's
+port registers lay up to 23.0 ps from its own mean, as in runs B and K
+(``report.json``).
 
 Port budgets
 ------------
@@ -475,14 +551,15 @@ the installed ``signoff`` command provides). An outside register is
 therefore taken to be clocked at the same time as the block's average
 register. The written SDC expresses this
 with ``-reference_pin`` on the register clock pin nearest that mean, which
-was ``g_lane[0].u_word_assembler.complete[0]_reg/CLK`` for ``core_clk`` and
-``ring_mode[10]_reg/CLK`` for ``ring_clk`` at the top
+was ``g_lane[0].u_word_assembler.write_data[17]_reg/CLK`` for ``core_clk``
+and ``ring_mode[10]_reg/CLK`` for ``ring_clk`` at the top in run L
 (``build/rsd_top/final.sdc``), and ``rs_first_reg/CLK`` in the partition,
-as in run B (``build/handoff/rsd_channel/rsd_channel.sdc``). Sign-off picks
-the nearest register again at each corner once the parasitics are read.
-For ``core_clk`` it took ``g_lane[0].u_descrambler.port_seed[1]_reg/CLK``
-at SS, ``beat_data[20]_reg/CLK`` at TT and
-``u_host_reassembly.candidate[0]_reg/CLK`` at FF
+as in run B (``build/rsd_channel/7_final.sdc``, which ``make handoff``
+copies to ``rsd_channel.sdc``). Sign-off picks the nearest register again
+at each corner once the parasitics are read. For ``core_clk`` it took
+``g_lane[0].u_descrambler.port_corrected[3]_reg/CLK`` at SS,
+``host_data[12]_reg/CLK`` at TT and
+``u_counter_snapshot.snapshot[22]_reg/CLK`` at FF
 (``build/signoff/rsd_top/timing/*/*/effective.sdc``). Inputs
 are driven by a ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
 
@@ -578,24 +655,24 @@ top and matter to integration only through the hierarchical views:
      - 682 / 0
      - 6,000 / 0
 
-The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of
-hold inside the partition, because those nets reach the partition from a
-port buffer of the top or from the neighbouring partition without a hold
-buffer, and the top's derate slows the capturing clock against the top's
-reference. In run K, as in run F, every ``eq_*`` net runs from its buffer
-in the south strip straight to the partition pin, the 24 ``scan_in*`` nets
-between neighbouring partitions join partition pins alone, and
-``scan_in[0]`` to ``scan_in[7]`` reach ``u_channel0`` from their port
-buffers (``build/rsd_top/final.def``). The partition's ``eq_*`` budget of
-500 ps is the top's 455 ps plus the short path from the top's pin through
-its buffer.
-The derivation of
-the budgets is in the specification, section Timing budgets.
+The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of hold
+inside the partition, because those nets reach the partition from a port
+buffer of the top or from the neighbouring partition without a hold buffer,
+and the top's derate slows the capturing clock against the top's reference.
+In run L, as in runs F and K, every ``eq_*`` net runs from its buffer in the
+south strip straight to the partition pin, the 24 ``scan_in*`` nets between
+neighbouring partitions join partition pins alone, and ``scan_in[0]`` to
+``scan_in[7]`` reach ``u_channel0`` from their port buffers
+(``build/rsd_top/final.def``). The partition's ``eq_*`` budget of 500 ps is
+the top's 455 ps plus the short path from the top's pin through its buffer.
+The derivation of the budgets is in the specification, section Timing
+budgets.
 
 The top's timing models give the budgets at the pins, counted from the
-clock pin with the clock tree included and without the port driver. Run K's
-models (``build/handoff/rsd_top/rsd_top_<corner>.lib``) give the following
-worst arcs of each group. A negative setup means that the data may arrive
+clock pin with the clock tree included and without the port driver. Run
+L's models have not been written (see Insertion delays). Run K's models
+(``build/handoff/rsd_top/rsd_top_<corner>.lib``) give the following worst
+arcs of each group. A negative setup means that the data may arrive
 after the clock edge at the pin. Outputs are given at the 4 fF load of the
 constraints. ``scan_en`` is timed as a data input, as in the flow's own
 runs.
@@ -766,9 +843,10 @@ branches became hold misses on the scan paths.
      - ring registers and the ring side of the crossings
 
 The lengths come from ``build/rsd_top/reports/scan_chains.txt`` and
-``build/rsd_channel/reports/scan_chains.txt`` of run K, which name every
-flip-flop in chain order. The top's chains had the same lengths in runs C
-to F, and the partition's in run B. In runs C to F and K chain 8 runs from
+``build/rsd_channel/reports/scan_chains.txt`` of run L, which name every
+flip-flop in chain order and are the same files as run K's. The top's
+chains had the same lengths in runs C to F, and the partition's in run B.
+In runs C to F, K and L chain 8 runs from
 ``g_lane[0].u_word_assembler.write_data[32]_reg`` to
 ``g_lane[3].u_word_assembler.write_data[0]_reg``, chain 9 from
 ``g_lane[0].u_word_assembler.assembled[5]_reg`` to
@@ -786,12 +864,13 @@ In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
 the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
-``scan_en`` high throughout, so capture was not simulated. In runs F and K
-the same check passed on both levels, with the top's chains as strung by
-clock gate, in the routed netlists (``build/checks/run/scan_shift.log``).
-Sign-off timed ``shift`` mode at +3,688.5 ps of setup at SS and -0.191 ps
-of hold at FF at the top, on the bank input that fails in ``func`` too, and
-at +3,759.2 ps of setup in the partition, as in run B. No test patterns or
+``scan_en`` high throughout, so capture was not simulated. In runs F, K
+and L the same check passed on both levels, with the top's chains as
+strung by clock gate, in the routed netlists
+(``build/checks/run/scan_shift.log``). In run L sign-off timed ``shift``
+mode at +3,688.1 ps of setup at SS and -0.62 ps of hold at FF at the top,
+on the bank input that fails in ``func`` too, and at +3,759.2 ps of setup
+in the partition, as in runs B and K. No test patterns or
 fault coverage have been produced.
 
 Power
@@ -799,16 +878,16 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
 TT and 0.77 V at FF. Run C built the top's grid below from
-``flow/top_pdn.tcl``, and runs D to F and K have the same grid. Run B built
-the partition's from ``flow/channel_pdn.tcl`` of ``423708a``, and run K's
-is the same.
+``flow/top_pdn.tcl``, and runs D to F, K and L have the same grid. Run B
+built the partition's from ``flow/channel_pdn.tcl`` of ``423708a``, and
+those of runs K and L are the same.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - ``rsd_top``, runs F and K
-     - ``rsd_channel``, runs B and K
+     - ``rsd_top``, runs F, K and L
+     - ``rsd_channel``, runs B, K and L
    * - M1, M2
      - rails on the rows of the strip and the band, 0.018 um
      - rails on every row, 0.018 um
@@ -835,12 +914,12 @@ is the same.
 The pitch is that of one net's straps. Each partition draws its whole
 current through the M7 straps above it, where the top's worst drop lies, so
 the M7, M8 and M9 pitches are half those of run B (10.8, 10.8 and 21.6 um).
-In runs F and K (``build/rsd_top/final.def``, the same grid as run C's)
+In runs F, K and L (``build/rsd_top/final.def``, the same grid as run C's)
 the top has 53 ``VDD`` and 53 ``VSS`` straps on M9, with the ``VDD``
 straps centred from x = 8.128 um to 569.728 um and each ``VSS`` strap
 2.4 um west of a ``VDD`` strap. Each
 strap forms three pin shapes, 159 on each net. The partition has 23 M6 pin
-shapes on each net in runs B and K
+shapes on each net in runs B, K and L
 (``build/signoff/rsd_channel/report.json``).
 
 The requirements allow 3% of static IR drop on each rail. The
@@ -892,11 +971,12 @@ What was run
      - Result
      - File
    * - ``signoff run signoff/rsd_channel.toml``
-     - Run K: SIGNOFF PASS, 29 passed, with all 16 items of the record
+     - Run L: SIGNOFF PASS, 29 passed, with all 16 items of the record
        passed. Not applicable were frozen, antenna, rebuilt, levels and
        faults. Setup +107.4 ps (SS), hold +8.8 ps (FF), 25,511 placed cells,
        3,503.2 um2 of cells, power 26.85 mW (TT, estimate), IR drop 0.46%,
-       clock slew 19.8 ps and port skew 23.0 ps, the figures of run B.
+       clock slew 19.8 ps and port skew 23.0 ps, every figure as in runs B
+       and K.
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_channel.toml``
      - Run F: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna,
@@ -904,17 +984,18 @@ What was run
        every figure as in run B, where ``lock`` was not applicable.
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_top.toml``
-     - Run K: SIGNOFF FAIL, 28 passed. ``slack`` failed on hold at FF in
-       both modes, -0.191 ps at the input ``wd_in[0]`` of
+     - Run L: SIGNOFF FAIL, 29 passed. ``slack`` failed on hold at FF in
+       both modes, -0.62 ps at the input ``wd_in[0]`` of
        ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro`` from
        ``g_lane[3].u_word_assembler.write_data[0]_reg``, 1 of 4,618
-       endpoints. ``record`` failed on the cell area, 1,588.1 um2 against
-       the 1,555.3 um2 recorded for release 1.0, 2.1% where 2% is allowed,
-       and its 16 other items passed. Not applicable were frozen, antenna,
-       rebuilt and faults. Setup +101.7 ps (SS), hold +14.7 ps at SS and
-       +9.5 ps at TT, port skew 18.6 ps (SS), clock slew 41.5 ps (TT),
-       power 139.5 mW (TT, estimate), IR drop 1.11%, 11,003 placed cells,
-       DRC and LVS clean.
+       endpoints, the endpoint that failed in run K. ``record`` passed on
+       all 17 items against the rows of ``runs/signoff.csv`` in
+       ``4fac176``, which are trial N's (cell area 1,578.2 um2 against
+       1,578.5 um2). Not applicable were frozen, antenna, rebuilt and
+       faults. Setup +118.2 ps (SS), hold +10.9 ps at SS and +11.6 ps at
+       TT, port skew 18.6 ps (SS), clock slew 42.7 ps (TT), power
+       139.5 mW (TT, estimate), IR drop 1.11%, 10,867 placed cells, DRC
+       and LVS clean.
      - ``build/signoff/rsd_top/report.json``
    * - ``signoff run signoff/rsd_top.toml``
      - Run F: SIGNOFF FAIL, 28 passed; failed: clocks, on its pending row
@@ -937,18 +1018,22 @@ What was run
    * - ``signoff run ... --release``
      - ``rsd_channel`` on run F's build: SIGNOFF PASS, 29 passed.
        ``rsd_top``: started, and its verdict lost when the machine was shut
-       down during the run; not recorded. Not run on run K's build.
+       down during the run; not recorded. Not run on run K's build. On run
+       L's build: ``rsd_channel`` SIGNOFF PASS, 29 passed, with nothing
+       open; ``rsd_top`` not run, since its sign-off failed.
      - ``build/signoff/release-rsd_channel/``
    * - ``tests/run_checks.sh``
-     - Run K: 15 passed, 2 failed (flat timing and the targets check),
-       every bad input failing as it should. The comparison with the
-       pre-change design, the four-state reset check of the RTL, the
-       synthesized and the final netlists, the search for the withdrawn
-       shape, the scan shift and the top's floorplan check passed. Flat
-       timing failed on hold (below), and the targets check on
-       ``u_channel0`` and ``u_channel1`` at SS (see Known limits). The
-       search ran before ``make handoff`` and did not cover the hand-off
-       views.
+     - Run L: 16 passed, 1 failed (flat timing), every bad input failing as
+       it should. The comparison with the pre-change design, the four-state
+       reset check of the RTL, the synthesized and the final netlists, the
+       search for the withdrawn shape, the scan shift, the targets check
+       and the top's floorplan check passed. Flat timing failed on hold at
+       the bank input that fails sign-off (below). The targets check met
+       all 21 of its targets, among them the clock targets of Top clock
+       structure, a starting utilization of 53.99% in the partition,
+       channels of 10.75 um, no SLVT cell and an RS latency of 78 cycles at
+       P = 4 and 134 at P = 2. No hand-off views had been built, so the
+       search did not cover them.
      - ``build/checks/run/``
    * - ``tests/run_checks.sh``
      - Run F: 16 passed, 1 failed (the targets check), every bad input
@@ -962,12 +1047,14 @@ What was run
        before the machine was replaced.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
-     - Run K: FAIL, 4 faults. Setup +107.4 ps (``func``, SS). Hold -5.3 ps
-       at SS and -3.7 ps at FF, both from ``scan_in[8]`` to
-       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, the first
-       flip-flop of scan chain 8, and +15.7 and +5.2 ps on the paths
-       across the partition boundary. In ``shift`` hold was +19.7 ps at SS
-       and +4.9 ps at FF (``build/checks/run/flat_timing.log``).
+     - Run L: FAIL, 2 faults. Setup +107.4 ps (``func``, SS). Hold
+       +10.9 ps at SS and -0.6 ps at FF, the latter at ``wd_in[0]`` of
+       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``, and +16.4
+       and +11.3 ps on the paths across the partition boundary. In
+       ``shift`` hold was +27.1 ps at SS and +8.2 ps at FF
+       (``build/checks/run/flat_timing.log``). The path from ``scan_in[8]``
+       to ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, which
+       failed in run K, read +11.5 ps at SS and +5.2 ps at FF.
      - ``build/flat/*.txt``
    * - flat timing, the four partitions linked under the top
      - Run F: setup +107.4 ps (``func``, SS); hold +24.3 ps at SS and
@@ -975,7 +1062,7 @@ What was run
        partition boundary (``build/checks/run/flat_timing.log``).
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - Runs F and K: pass at both levels.
+     - Runs F, K and L: pass at both levels.
      - ``build/checks/run/scan_shift.log``
    * - ``make handoff``
      - Run B: the views of both levels written. Run D: the top's views
@@ -984,7 +1071,7 @@ What was run
        of both levels written from its own databases, the partition's the
        same as run B's but for the dates in the GDS and SPEF. Run K: the
        views of both levels written from its own databases, the partition's
-       models the same files as its ``build/abstract/``.
+       models the same files as its ``build/abstract/``. Run L: not run.
      - ``build/handoff/``
 
 Hold is repaired at the clock stage, at global route and in the ECO. These
@@ -994,8 +1081,8 @@ output reaches 18 ps of hold uncertainty, 10 ps more than the SDC
 at FF on one such path, where the top with the partition's timing model
 read +3.2 ps. Which part of the path the model leaves out was not traced,
 so the margin is taken at the top. The final reports and sign-off read the
-SDC alone. Run F's top holds 2,173 hold buffers and run K's 2,179
-(``build/rsd_top/reports/7_final.cells.txt``).
+SDC alone. Run F's top holds 2,173 hold buffers, and runs K and L hold
+2,179 each (``build/rsd_top/reports/7_final.cells.txt``).
 
 The top's ECO in run F first repaired hold with the fast corner alone, as
 sign-off times it. That pass read -5.0 ps with the boundary margin,
@@ -1005,21 +1092,60 @@ The pass on both corners that followed read +103.0 ps of setup and
 +20.6 ps of hold at SS and found nothing to repair
 (``build/logs/eco-top.log``).
 
-In run K the ECO at FF alone read -1.2 ps with the boundary margin. It put
-45 hold buffers on 54 endpoints, towards its target of 5 ps, and routed
-98 nets and 718 nets of their neighbours again in 1,574 s. Once routed,
-the bank input ``wd_in[0]`` named above read -0.2 ps at FF. The pass on
-both corners that followed read +88.7 ps of setup and +14.7 ps of hold at
-SS and found nothing to repair (``build/logs/eco-top.log``). Since
-``80a6ab8`` the ECO repairs hold at FF in two rounds, each on a new
+In run K the ECO repaired hold at FF in one round. It read -1.2 ps with
+the boundary margin, put 45 hold buffers on 54 endpoints, towards its
+target of 5 ps, and routed 98 nets and 718 nets of their neighbours again
+in 1,574 s. Once routed, the bank input ``wd_in[0]`` of
+``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro`` read -0.2 ps at FF.
+Since ``80a6ab8`` the ECO repairs hold at FF in two rounds, each on a new
 extraction, so that the second round repairs what the first round's route
-moved.
+moved. Run L's ECO went as follows (``build/logs/eco-top.log``,
+``build/rsd_top/reports/6_3_eco*.timing.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Hold before
+     - Repair
+     - Nets, neighbours' nets, route time
+     - Hold after, routed and extracted
+   * - 1, FF alone
+     - -4.1 ps at FF, at ``g_lane[3].u_descrambler.port_valid_reg/SI``
+     - 41 hold buffers on 46 endpoints
+     - 90, 595, 1,378 s
+     - -0.9 ps at FF, at ``wd_in[0]`` above
+   * - 2, FF alone
+     - -0.9 ps at FF
+     - 4 hold buffers on 5 endpoints
+     - 8, 101, 1,363 s
+     - -0.6 ps at FF, at ``wd_in[0]`` above
+   * - both corners, hold at SS
+     - +10.9 ps at SS, setup +100.8 ps
+     - nothing
+     -
+     -
+
+The bank input was already short before the ECO, at -0.6 ps
+(``6_3_eco_hold_1_before.timing.txt``). Its data arrived at 318.5 ps then
+and at 318.4 ps in the final database (``7_final_ff.timing.txt``), so
+neither round added delay to its path, although each ended with every
+endpoint at 5 ps or more by the repair's own timing (+5.1 and +5.2 ps,
+``build/logs/eco-top.log``). In run K the same path arrived at 329.8 ps
+before and after its ECO. The run record *Release 1.1: the top's clock
+distribution* gives the cause: the repair read the path as mended through
+the estimated load of a changed net on the launching register's output, and
+the route took that load away. The round at both corners judges hold at SS
+alone, so nothing repaired it. The final reports read setup +102.8 ps and
+hold +10.9 ps at SS, and hold -0.6 ps at FF at that input
+(``build/rsd_top/reports/7_final_ss.timing.txt`` and
+``7_final_ff.timing.txt``).
 
 Sign-off left these out or judged them in part:
 
 * Power and IR drop were analysed at TT alone.
 * The DRC deck ran on 36 of the partition's 98 windows and 116 of the
-  top's 580 in runs F and K, as ``signoff`` samples them.
+  top's 580 in runs F, K and L, as ``signoff`` samples them.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, and no device was extracted. The memories are black
   boxes taken as their LEF pins in DRC and LVS.
@@ -1028,7 +1154,7 @@ Sign-off left these out or judged them in part:
 * The kit has no antenna rules.
 * The crossing check is structural and did not search ``shift`` mode.
 * ``lock`` was not applicable in run B's clean clone. It passed at both
-  levels in runs F and K.
+  levels in runs F, K and L.
 * Nothing was timed at chip level, and no test patterns were generated.
 
 Estimates: every power, current and IR figure, and the timing of every path
@@ -1046,65 +1172,41 @@ Known limits
      - Figure
      - Effect on integration
    * - hold of the top at FF
-     - Run K: -0.191 ps at ``wd_in[0]`` of
+     - Run L: -0.62 ps at ``wd_in[0]`` of
        ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``, 1 of 4,618
-       endpoints, in both modes (``build/signoff/rsd_top/report.json``).
-       The ECO at FF repaired hold to 5 ps, and the route of its own
-       changes left this input at -0.2 ps. ``80a6ab8`` repairs hold at FF
-       in a second round for this reason.
-     - The top of run K is not signed off. The path runs from a register
-       of the top to a bank and touches no pin of the block.
-   * - record of the top
-     - Run K: cell area 1,588.1 um2 against the 1,555.3 um2 of release 1.0,
-       2.1% where the record allows 2% (``record``).
-     - None at the pins.
-   * - partitions' clock against the top's mean
-     - Run K: ``u_channel0`` 47.7 ps and ``u_channel1`` 49.3 ps before the
-       top's mean at SS after the route-stage balance, and 47.8 and 49.6 ps
-       in the final database (``7_final.balance.txt`` and the targets
-       check), against the specification's window from 45 ps before to
-       0 ps after it. ``u_channel2`` and ``u_channel3`` lie 38.1 and
-       25.0 ps before it, and at FF all four lie 9.9 to 21.5 ps before it.
-       The second balance pass of ``8fb95ee`` padded the leaves at a
-       spread of 51.7 ps and so raised the top's mean by 12.2 ps.
-     - Flat timing across the partition boundary meets setup by 144.8 ps
-       at SS and hold by 5.2 ps at FF (``build/flat/func_*.txt``).
-   * - spread of the clock at the top's own registers and banks
-     - Run K: 44.9 ps at SS after the route-stage balance, and 44.8 ps
-       (450.2 to 495.0 ps) in the final database
-       (``7_final.balance.txt`` and the targets check), against the
-       specification's 60 ps. Met.
-     - None. The port registers of ``core_clk`` lie within 7.6 ps of the
-       mean at SS.
+       endpoints, in both modes (``build/signoff/rsd_top/report.json``), and
+       -0.6 ps in flat timing (``build/checks/run/flat_timing.log``). The
+       input read -0.6 ps before the ECO, and neither of the ECO's two
+       rounds at FF added delay to its path (see What was run). Run K
+       failed on the same input by 0.191 ps.
+     - The top of run L is not signed off. The path runs from a register of
+       the top to a bank and touches no pin of the block.
    * - hold buffers at the top
-     - Run K: 2,179, against an aim below 700. The clock stage left 1,038,
-       global route raised them to 2,130 and the ECO to 2,179
-       (``build/rsd_top/reports/*.cells.txt``). Run F had 2,173.
+     - Run L: 2,179, against an aim below 700. The clock stage left 1,038,
+       global route raised them to 2,130 and the ECO's two rounds to 2,175
+       and 2,179 (``build/rsd_top/reports/*.cells.txt``). Runs F and K had
+       2,173 and 2,179.
      - None at the pins.
-   * - flat timing across the hierarchy
-     - Run K: hold -5.3 ps at SS and -3.7 ps at FF from ``scan_in[8]`` to
-       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, the first
-       flip-flop of scan chain 8 (``build/checks/run/flat_timing.log``).
-       Sign-off of the top alone passes that path at both corners.
-     - The cause was not traced. The path lies in the top alone and
-       crosses no partition pin.
    * - release 1.1
-     - Not cut. ``80a6ab8`` has been tried on run K's database alone
-       (trials M and N) and has not yet been built from a clean checkout.
-     - The views in ``build/handoff/`` are run K's and are not signed off.
+     - Commit ``4fac176``, built by run L. The partition is signed off and
+       the top is not, on the hold above. ``make handoff`` has not run on
+       run L's build, and ``signoff run --release`` has run on the partition
+       alone.
+     - No hand-off view of release 1.1 has been written, and the top is not
+       signed off.
    * - rows of ``signoff/pending``
-     - Run F's sign-off, on commit ``c4ca402``, failed the row for port
-       skew, because nothing failed under it, and kept ``record`` open
-       under its row. These rows and the one for flat timing were taken
-       out once run E passed and its record was written. The row for the
-       targets check stays.
+     - One row stays, for flat timing, and names run L's miss at the bank
+       input above. The row for the targets check was taken out, because
+       run L passes that check. The flat timing row is one of the
+       project's own, which ``signoff`` does not judge.
      - none
 
 The clock skew at the port registers, which failed sign-off in run D at
 68.9 ps, passed at 23.2 ps in run F and passes at 18.6 ps on ``ring_clk``
-and 7.6 ps on ``core_clk`` in run K. Flat
-timing across the hierarchy, which failed by 3.9 ps of hold in run D,
-passed in run F and fails again in run K, on the path above.
+and 9.7 ps on ``core_clk`` in run L. Flat timing across the hierarchy,
+which failed by 3.9 ps of hold in run D, passed in run F, failed in run K
+on the path from ``scan_in[8]`` and fails in run L on the bank input above
+alone.
 
 Release 1.0's top, as run F built it, passes ``signoff`` (SIGNOFF PASS at
 ``0b643da``), while the project's targets check fails on two of its clock
@@ -1114,8 +1216,9 @@ different times. ``u_channel0`` and ``u_channel1`` were clocked 7.15 and
 5.97 ps after the top's mean at FF, because the router laid the west half
 of the partitions' trunk on M4 alone (run F, ``7_final.balance.txt`` and
 the targets check). Release 1.1's clock distribution and its balance on the
-extracted route were made for these two. Run K's top is routed to GDS and
-fails ``signoff`` on the two items above.
+extracted route were made for these two, and run L meets both targets. Its
+top is routed to GDS and fails ``signoff`` on the hold of one bank input
+at FF alone.
 
 Rebuilding the views
 --------------------
