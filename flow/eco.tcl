@@ -19,6 +19,13 @@ source [file join [file dirname [info script]] eco_route.tcl]
 # run J a repair to 2 ps came out at -0.2 ps on a bank's write data input.
 set setup_target 0
 set hold_target [dict get {rsd_channel 6 rsd_top 5} $level]
+# A round repairs hold once it reads less than ECO_HOLD_TRIGGER, the
+# target unless set, and then repairs up to the target. The top's last
+# round at the fast corner acts on a miss alone.
+set hold_trigger $hold_target
+if {[info exists ::env(ECO_HOLD_TRIGGER)]} {
+  set hold_trigger $::env(ECO_HOLD_TRIGGER)
+}
 
 # A pass may load the fast corner alone. The port budgets then count from
 # the register nearest the mean at that corner, as in sign-off, and not
@@ -102,14 +109,87 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 if {$corners eq {ss ff}} {
   incr electrical [sta::max_fanout_violation_count]
 }
-puts [format "eco: %s at %s, before: setup %.1f ps, hold %.1f ps at %s; targets %s and %s ps; %d slew, capacitance and fanout misses" \
-  $input $corners $setup $hold $hold_corners $setup_target $hold_target $electrical]
+puts [format "eco: %s at %s, before: setup %.1f ps, hold %.1f ps at %s; targets %s and %s ps, hold repaired below %s ps; %d slew, capacitance and fanout misses" \
+  $input $corners $setup $hold $hold_corners $setup_target $hold_target $hold_trigger $electrical]
 
-if {$setup >= $setup_target && $hold >= $hold_target && !$electrical} {
+if {$setup >= $setup_target && $hold >= $hold_trigger && !$electrical} {
   puts "eco: nothing to repair, the routed database goes on unchanged"
   file copy -force $build/$input.odb $build/$output.odb
   exit
 }
+
+# The endpoints short of the hold target at the judged corners.
+proc hold_short_endpoints {target} {
+  set short [dict create]
+  foreach corner $::hold_corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $target] {
+      dict set short [get_full_name [$path pin]] 1
+    }
+  }
+  return [dict keys $short]
+}
+
+# repair_timing -hold can read an endpoint repaired whose path it left as
+# it was. In run L the second round at the fast corner put a buffer on the
+# other branch of the net that a bank's wd_in[0] hangs on; the unrouted
+# estimate of that net's load rose from 4.8 to 7.4 fF, which read the
+# endpoint at +6.5 ps, and once routed it was -0.6 ps again (sign-off's
+# one miss). So each endpoint that was short before the repair must now
+# be reached through a cell that the repair added; where no worst path at
+# a judged corner passes one, the endpoint gets a buffer at its own pin,
+# as long as its setup slack can take it.
+proc hold_mend {short} {
+  set mended 0
+  set left {}
+  foreach pin_name $short {
+    set slash [string last / $pin_name]
+    if {$slash < 0} {
+      lappend left "$pin_name (a port)"
+      continue
+    }
+    set pin [get_pins $pin_name]
+    set repaired 1
+    foreach corner $::hold_corners {
+      foreach path [find_timing_paths -to $pin -path_delay min -corner $corner] {
+        set through_new 0
+        foreach path_pin [[$path path] pins] {
+          set name [get_full_name $path_pin]
+          set cut [string last / $name]
+          if {$cut > 0 && ![dict exists $::cells_before [string range $name 0 [expr {$cut - 1}]]]} {
+            set through_new 1
+            break
+          }
+        }
+        if {!$through_new} {
+          set repaired 0
+        }
+      }
+    }
+    if {$repaired} continue
+    # an endpoint without a setup check takes the buffer freely
+    set setup_paths [find_timing_paths -to $pin -path_delay max]
+    set setup [expr {[llength $setup_paths] ? [get_property [lindex $setup_paths 0] slack] : 1e6}]
+    set hold [tcl::mathfunc::min {*}[lmap corner $::hold_corners {
+      get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack}]]
+    if {$setup < 50} {
+      lappend left [format "%s (setup %.1f ps)" $pin_name $setup]
+      continue
+    }
+    incr mended
+    insert_buffer -buffer_cell $::eco_hold_buffer -load_pins $pin \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+    set after [tcl::mathfunc::min {*}[lmap corner $::hold_corners {
+      get_property [lindex [find_timing_paths -to $pin -path_delay min -corner $corner] 0] slack}]]
+    puts [format "eco: %s kept its path through the repair, hold %.1f ps by the estimate; buffered at its pin, %.1f ps (setup %.1f ps)" \
+      $pin_name $hold $after $setup]
+  }
+  puts "eco: [llength $short] endpoints short before the hold repair, $mended buffered at their pins where the repair left their paths as they were"
+  foreach item $left {
+    puts "eco: left as the repair made it: $item"
+  }
+}
+set eco_hold_buffer BUFx2_ASAP7_75t_L
 
 eco_begin
 # Long nets get a buffer every 100 um: the top's cfg_valid runs 430 um from
@@ -124,8 +204,14 @@ if {$electrical} {
 if {$setup < $setup_target} {
   repair_timing -setup -setup_margin $setup_target
 }
-if {[hold_slack] < $hold_target} {
+if {[hold_slack] < $hold_trigger} {
+  set hold_short [hold_short_endpoints $hold_target]
+  set ::cells_before [dict create]
+  foreach cell [get_cells *] {
+    dict set ::cells_before [get_full_name $cell] 1
+  }
   repair_timing -hold -hold_margin $hold_target -max_buffer_percent 10
+  hold_mend $hold_short
 }
 
 # Only the nets that the repair touched lose their wires and are routed

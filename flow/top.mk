@@ -72,7 +72,10 @@ balance-top: route-top
 # round at the fast corner repairs what the first one's route moved: in
 # runs J and K the first round repaired hold to 2 and 5 ps, and the
 # rerouted neighbours left a bank's write data input wd_in[0] at -0.2 ps.
-# With nothing to repair, a round costs one extraction and one timing.
+# A last round at the fast corner repairs only a miss (below 1 ps) that
+# the rounds before left, so that no route of theirs goes unjudged at the
+# corner that sign-off fails first. With nothing to repair, a round costs
+# one extraction and one timing.
 eco-top: balance-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
 	  "$(TOP)/6_2_balance.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
@@ -81,7 +84,9 @@ eco-top: balance-top
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold_1 $(OPENROAD) flow/extract.tcl && \
 	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_hold_1 ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl'
+	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_OUTPUT=6_3_eco_both ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_both $(OPENROAD) flow/extract.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_both ECO_HOLD_TRIGGER=1 $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) final-top "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_ff.spef $(TOP)/final.sdc" \
