@@ -324,8 +324,12 @@ covers each finding (``runs/rsd_top-clock-1.1.rst``).
        (7.4 fF for 4.8 fF), and once routed that load and the repair are
        gone (-0.6 ps in run L).
      - high
-     - Not yet made. Each round must judge a repaired endpoint by its own
-       path, and buffer the load pin of an endpoint whose path it left
-       unchanged.
+     - Made in ``f7dcb7d`` (``flow/eco.tcl``). Each round checks every
+       endpoint that was short before its repair, and one whose worst path
+       passes no cell that the repair added gets a ``BUFx2`` at its pin.
+       A last round at FF repairs any miss below 1 ps that the rounds
+       before left.
      - run L's ECO and a probe of its second round on ``6_3_eco_hold_1``
-       (the failing case)
+       (the failing case); trial P (that round again, +5.17 ps at FF,
+       SIGNOFF PASS); run R (the pin buffered in round 1, +5.07 ps at FF,
+       SIGNOFF PASS)

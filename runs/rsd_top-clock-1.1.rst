@@ -5,9 +5,9 @@ Release 1.0 signs off at both levels, but its top clocks its own registers
 and banks from 396.8 to 600.1 ps at SS, and hold repair pays for the skew.
 This record measures where the 203.3 ps come from, describes the designed
 distribution that replaces the tree builder's tree above the clock gates,
-and gives the release run of 1.1 (run L) against 1.0.
+and gives the release run of 1.1 (run R) against 1.0.
 
-Eight runs are named here.
+Eleven runs are named here.
 
 .. list-table::
    :header-rows: 1
@@ -38,6 +38,15 @@ Eight runs are named here.
    * - O
      - a trial of a step that takes out unneeded hold buffers, on a copy of
        trial N's build
+   * - P
+     - the ECO of ``f7dcb7d`` by hand on a copy of run L's build, from its
+       second round on
+   * - Q
+     - ``scripts/hold_recover.tcl`` on a copy of trial P's build, in two
+       passes
+   * - R
+     - ``make -k -j2 signoff`` from a clean clone of ``f7dcb7d`` with an
+       empty ``build/``, the release run of 1.1
 
 Cause in release 1.0
 --------------------
@@ -839,3 +848,243 @@ routed repair would likely need fewer than 1,400, which is not a routed
 figure. Even so, the final clocks need about twice the aim of 700: the 234 bank write data inputs want about 50 ps of
 hold each, and the scan and data paths between leaves of different taps
 carry the trunk's derate.
+
+Trial P
+-------
+
+Trial P tried the ECO of ``f7dcb7d`` on run L's route, in a clone of
+``f7dcb7d`` with a copy of run L's build. Its second round at FF, by hand
+from run L's ``6_3_eco_hold_1`` with its SPEF, found 5 endpoints short of
+5 ps before the repair. ``repair_timing -hold`` put the same 4 buffers as
+in run L, none on the path to ``wd_in[0]`` of ``g_pair[1]`` bank 1, and
+the new check then buffered that pin (``build/logs/trialP-eco2.log``):
+
+.. code-block:: text
+
+   eco: 6_3_eco_hold_1 at ff, before: setup 280.9 ps, hold -0.9 ps at ff; targets 0 and 5 ps, hold repaired below 5 ps; 0 slew, capacitance and fanout misses
+   eco: g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0] kept its path through the repair, hold 6.5 ps by the estimate; buffered at its pin, 14.3 ps (setup 946.7 ps)
+   eco: 5 endpoints short before the hold repair, 1 buffered at their pins where the repair left their paths as they were
+   eco: detailed route of 10 nets in 1220 s, 0 violations left
+   eco: after, setup 281.4 ps, hold 5.2 ps, 5.2 ps at ff
+
+The round at both corners and the new last round at FF (which acts only
+below 1 ps) found nothing to repair; the last one took 15 s. Final, GDS
+and ``signoff run signoff/rsd_top.toml`` followed by hand
+(``build/signoff/trialP-rsd_top/``): SIGNOFF PASS, 30 passed, with hold
++5.17 ps at FF, +10.86 ps at SS and +11.58 ps at TT in both modes, setup
++119.2 ps at SS, 10,868 placed cells (1,578.3 um2), 2,180 hold buffers,
+139.51 mW, clock network 1.40 mW, IR drop 1.11%, port skew 18.6 ps, clock
+slew 42.7 ps. Trial P is not a release run: it reused run L's build and
+ran its last stages by hand.
+
+Trial Q
+-------
+
+Trial Q is the step that trial O could not run: hold buffers that the
+final clocks no longer need are chosen in one session and taken out in
+another, on trial P's final top (a copy of its build, in a clone of
+``f7dcb7d``). It is the fourth attempt at the hold buffer aim and differs
+from the other three in method: the designed trunk (runs J to L) and the
+route-stage balance reduce the skew that the buffers repair, and the ECO
+adds buffers, while this step takes buffers out of the routed top by their
+measured slack. It ran first as probe scripts, then as
+``scripts/hold_recover.tcl``:
+
+- ``choose`` (read only): for each of the 2,180 hold buffers, at SS and
+  at FF, the worst hold slack through its output, its own delay on that
+  path, and the other hold buffers on that path. Once their own delay is
+  taken off, 1,498 buffers leave 5 ps or more at both corners, 1,119
+  leave 8 ps or more and 863 leave 10 ps or more.
+- ``remove``: every buffer that leaves at least 8 ps at both corners,
+  greediest first, with no other chosen buffer on either of its worst
+  paths: 604 of the 1,119. ``remove_buffers`` took all 604 out (a
+  session without a timing search through their pins, so no RSZ-0097). With the incremental global
+  route started first it stopped with GRT-0703, also after the buffers'
+  nets had lost their wires, so every net got new guides from a whole
+  global route; the 600 changed nets lost their wires and were routed in
+  detail, 1,343 s on eight threads, 0 violations. The other nets kept
+  their wires.
+
+The ECO's four rounds of ``f7dcb7d`` then found nothing to repair (hold
++5.2 ps at FF, +10.2 ps at SS, by the extracted route). Final, GDS and
+``signoff run signoff/rsd_top.toml`` followed by hand, with run L's
+partition sign-off beside it (``build/signoff/trialQ2-rsd_top/``). A
+second pass of the committed script on that final top chose 97 more
+(the rule of one a path had held back most of the 1,119), routed 97 nets
+in 1,723 s, and again left the ECO nothing to repair
+(``build/signoff/q2-rsd_top/``). The script was also run alone on a
+second copy of trial P's build with four threads, in its version that
+read the SDC before the SPEF in the choice: it chose 9 buffers' figures
+differently, took out the same count of 604, and routed them clean in
+2,838 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - trial P
+     - trial Q, first pass
+     - trial Q, second pass
+   * - hold buffers at the top (aim below 700)
+     - 2,180
+     - 1,576
+     - 1,479
+   * - placed cells of the top (area)
+     - 10,868 (1,578.3 um2)
+     - 10,264 (1,534.3 um2)
+     - 10,167 (1,527.2 um2)
+   * - hold at FF; SS; TT
+     - +5.17; +10.86; +11.58 ps
+     - +5.22; +10.21; +11.15 ps
+     - +5.16; +10.48; +11.34 ps
+   * - setup at SS
+     - +119.2 ps
+     - +116.6 ps
+     - +116.9 ps
+   * - power at TT; clock network; leakage
+     - 139.51; 1.40; 0.533 mW
+     - 139.50; 1.40; 0.532 mW
+     - 139.50; 1.40; 0.532 mW
+   * - IR drop; port skew; clock slew
+     - 1.11%; 18.6 ps; 42.7 ps
+     - 1.11%; 18.7 ps; 42.7 ps
+     - 1.11%; 18.6 ps; 42.7 ps
+   * - wire length; vias
+     - 116,974 um; 101,340
+     - 116,581 um; 98,954
+     - 116,430 um; 98,474
+   * - ``signoff``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 29 passed, failed ``record`` alone: cell area
+       1,534.3 um2 against the recorded 1,578.5 (2% is 31.6)
+     - SIGNOFF FAIL, 29 passed, failed ``record`` alone: cell area
+       1,527.2 um2
+
+Trial Q took out 32% of the hold buffers with no loss of hold at either
+corner, and fails only the record, which a release that takes the step
+would bring up to date. Power hardly moves, because the memories carry
+137.4 of the 139.5 mW. It still leaves 1,479, twice the aim of 700, for
+the causes that the census gives: the banks' write data inputs want about
+50 ps of hold each, and paths between leaves of different taps carry the
+trunk's derate. Flat timing and the other project checks were not run on
+trial Q. The step is not in the flow of 1.1 (``f7dcb7d``), whose release
+run had begun before it was tried.
+
+Run R
+-----
+
+Run R is ``make -k -j2 signoff`` from a clean clone of ``f7dcb7d`` with an
+empty ``build/``, left on that commit. ``f7dcb7d`` differs from run L's
+``4fac176`` in the ECO alone (``flow/eco.tcl``, ``flow/top.mk``): an
+endpoint that was short of hold before a repair, and whose worst path
+passes no cell that the repair added, gets a ``BUFx2`` at its own pin, and
+a last round at FF repairs only a miss below 1 ps. The make started at
+09:24 and wrote the top's GDS at 13:19; both sign-offs and
+``tests/run_checks.sh`` ended at 14:17. Nothing else ran beside it but
+the trials above, with their own builds.
+
+The partition came out byte for byte as in runs K and L (``7_final.def``),
+and the top's route-stage balance reports equal run L's line for line
+(spread 71.2 ps routed, 47.3 ps after the first pass, a ``BUFx2`` at
+``u_channel2`` in the second). The ECO went as follows
+(``build/logs/eco-top.log``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round (route time)
+     - Hold before
+     - Repair
+     - Nets, neighbours' nets
+     - Hold after, routed and extracted
+   * - 1, FF alone (1,364 s)
+     - -4.1 ps at ``g_lane[3].u_descrambler.port_valid_reg/SI``
+     - 41 hold buffers on 46 endpoints; ``wd_in[0]`` of ``g_pair[1]``
+       bank 1 kept its path, read +6.8 ps, and got a buffer at its pin
+       (+14.6 ps by the estimate)
+     - 92, 618
+     - +4.8 ps
+   * - 2, FF alone (1,745 s)
+     - +4.8 ps
+     - 2 hold buffers on 2 endpoints, both on their paths
+     - 4, 54
+     - +5.1 ps
+   * - both corners, hold at SS
+     - +10.8 ps at SS
+     - nothing
+     -
+     -
+   * - last, FF alone, below 1 ps only
+     - +5.1 ps
+     - nothing
+     -
+     -
+
+``signoff`` on run R's layout (``build/signoff/*/report.json``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Figures
+   * - ``rsd_channel``
+     - SIGNOFF PASS, 29 passed; ``--release`` SIGNOFF PASS, 29 passed
+       (``build/signoff/release-rsd_channel/``)
+     - the partition of runs K and L, byte for byte; setup +107.4 ps,
+       hold +8.8 ps at FF
+   * - ``rsd_top``
+     - SIGNOFF PASS, 30 passed; ``--release`` SIGNOFF PASS, 30 passed
+       (``build/signoff/release-rsd_top/``)
+     - setup +118.1 ps at SS; hold +5.07 ps at FF, +10.8 ps at SS,
+       +11.5 ps at TT, in both modes; clock slew 42.7 ps; port skew
+       18.6 ps; power 139.51 mW, clock network 1.40 mW; IR drop 1.11%;
+       10,866 placed cells (1,578.2 um2, record 17 of 17 passed); 2,178
+       hold buffers; drc, lvs and routing clean
+
+``tests/run_checks.sh`` ended with 17 passed and 0 failed, and every check
+failed once on its bad input as it should. ``make handoff`` and ``make
+pictures`` ran on the same build afterwards.
+
+.. code-block:: text
+
+   PASS  ss spread of the top's registers and banks             48.91 ps  target 0 to 60 ps, 1679 from 431.5 to 480.4 ps
+   PASS  ss registers less top mean, u_channel2                -23.97 ps  target -45 to 0 ps, top mean 469.0 ps
+   PASS  ss registers less top mean, u_channel3                -39.37 ps  target -45 to 0 ps, top mean 469.0 ps
+   PASS  ff registers less top mean, u_channel2                 -6.83 ps  target -45 to 0 ps, top mean 276.9 ps
+   PASS  ff registers less top mean, u_channel3                -17.25 ps  target -45 to 0 ps, top mean 276.9 ps
+   func   ff          274.6        0.0        4.6        0.0           274.6           11.4
+   flat_timing: PASS
+
+Release 1.0 against 1.1, on the routed and extracted top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0, run H
+     - 1.1, run R
+   * - spread of the top's registers and banks at SS (at most 60 ps)
+     - 203.3 ps
+     - 48.91 ps
+   * - partitions less the top's mean at SS; FF (-45 to 0 ps)
+     - -15.75 to -2.02 ps; -4.85 to +7.15 ps
+     - -39.37 to -23.97 ps; -17.25 to -6.83 ps
+   * - hold buffers (aim below 700)
+     - 2,173
+     - 2,178
+   * - placed cells of the top (area)
+     - 10,367 (1,555.3 um2)
+     - 10,866 (1,578.2 um2)
+   * - power at TT; the top's clock network
+     - 139.6 mW; 1.50 mW
+     - 139.51 mW; 1.40 mW
+   * - setup at SS; hold at FF
+     - +108.1 ps; +1.3 ps
+     - +118.1 ps; +5.07 ps
+   * - IR drop; port skew; clock slew
+     - 1.11%; 23.2 ps; 44.6 ps
+     - 1.11%; 18.6 ps; 42.7 ps
+
+Every clock target is met and both levels sign off, also with
+``--release``. The hold buffers are not reduced in 1.1 (trial Q above).

@@ -310,5 +310,45 @@ memories.
      - 0
      - 1,578
      - ``4fac176``
+   * - `top, trial P <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - GDS in the developer's build, SIGNOFF PASS
+     - +119.2
+     - 0
+     - +5.17
+     - 0
+     - 0
+     - 1,578
+     - ``f7dcb7d``'s ECO on run L's route
+   * - `top, trial Q <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - GDS in the developer's build, SIGNOFF FAIL (record alone)
+     - +116.9
+     - 0
+     - +5.16
+     - 0
+     - 0
+     - 1,527
+     - ``scripts/hold_recover.tcl`` on trial P
+   * - `partition, run R <rsd_top-clock-1.1.rst>`_
+     - ``rsd_channel``
+     - GDS from a clean checkout, SIGNOFF PASS, ``--release`` PASS
+     - +107.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,503
+     - ``f7dcb7d`` (release 1.1)
+   * - `top, run R <rsd_top-clock-1.1.rst>`_
+     - ``rsd_top``
+     - GDS from a clean checkout, SIGNOFF PASS, ``--release`` PASS
+     - +118.1
+     - 0
+     - +5.07
+     - 0
+     - 0
+     - 1,578
+     - ``f7dcb7d`` (release 1.1)
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

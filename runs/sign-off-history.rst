@@ -43,10 +43,13 @@ spread of the top's registers (203.3 ps against 60 ps at SS) and
 ``u_channel0`` and ``u_channel1`` clocked 7.15 and 5.97 ps after the top's
 mean at FF. ``rsd_top-clock-1.1.rst`` breaks the spread down.
 
-Release 1.1 was tried by three clean runs of ``make -k -j2 signoff``, all
+Release 1.1 was tried by four clean runs of ``make -k -j2 signoff``, all
 told in ``rsd_top-clock-1.1.rst``. Run J lost its build before sign-off.
 Run K (``8fb95ee``) signed off the partition and failed the top on hold at
 FF (-0.191 ps) and on its record. Run L (``4fac176``) signed off the
 partition, also with ``--release`` (29 passed), and failed the top on hold
 at FF alone (-0.62 ps at one bank input, 29 passed), with every clock
-target met. 1.1 is not cut.
+target met. Run R (``f7dcb7d``), with an ECO that buffers the pin of an
+endpoint whose path a repair left unchanged, signed off both levels, also
+with ``--release`` (29 and 30 passed), and ``tests/run_checks.sh`` passed
+17 of 17. Release 1.1 is ``f7dcb7d``.
