@@ -96,7 +96,7 @@ Every figure is run R's, `make -k -j2 signoff` from a clean clone of
 | Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | run R, `signoff run` |
 | Power | | partition 26.9 mW, top with four partitions 139.5 mW at TT on the workload (estimates: the memories have a typical view alone) | run R, `signoff run` |
 | Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | 96.7% of mutants at both levels (control 100% partition, 90% top); 100% of lines and branches | run R, `signoff run` |
-| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 604 s on 15 cores, with an empty `HOME` | `bash .ci/run` in a clean clone of `fac03f9` |
+| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 535 s on 15 cores, with an empty `HOME` | `bash .ci/run` in a clean clone of `f8a50dd` |
 
 ## What is open
 
