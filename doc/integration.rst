@@ -10,40 +10,41 @@ in that strip. The host bridge lies to the north and takes one
 ring runs through the block from west to east. Both levels route signals on
 M7 and below, and M8 and M9 carry power.
 
-Release 1.0 is commit ``b8429c7`` and is signed off at both levels.
-Release 1.1 is not cut. Its candidate is commit ``4fac176``, built by run
-L, which changes the clock distribution of the top alone (see Top clock
-structure). Its RTL, constraints and pin placement are those of release
-1.0. Its partition is signed off and its top is not (see Known limits). This manual describes
-release 1.1 with the figures of run L.
+Release 1.0 is commit ``b8429c7`` and release 1.1 is commit ``f7dcb7d``.
+Both are signed off at both levels. Release 1.1 changes the clock
+distribution of the top (see Top clock structure) and the top's ECO (see
+What was run). Its RTL, constraints and pin placement are those of release
+1.0. This manual describes release 1.1 with the figures of run R.
 
-Run L is ``make -k -j2 signoff`` from a clean clone of commit ``4fac176``
+Run R is ``make -k -j2 signoff`` from a clean clone of commit ``f7dcb7d``
 with an empty ``build/``, and it rebuilt both levels from the RTL. Its
-sign-off gave SIGNOFF PASS for ``rsd_channel`` (29 passed, record 16
-of 16) and SIGNOFF FAIL for ``rsd_top`` (29 passed). The top failed on
-hold at FF alone, -0.62 ps at
-``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0]`` on 1 of
-4,618 endpoints, the endpoint on which run K failed, and its record passed
-(``build/signoff/*/report.json``). The project's own checks passed 16 and
-failed 1, flat timing, on the same bank input (``build/checks/run/``).
-``signoff run --release`` on the same build gave SIGNOFF PASS for
-``rsd_channel`` (29 passed, ``build/signoff/release-rsd_channel/report.json``)
-and was not run on the top, whose sign-off failed.
+sign-off gave SIGNOFF PASS for ``rsd_channel`` (29 passed, record 16 of
+16) and for ``rsd_top`` (30 passed, record 17 of 17)
+(``build/signoff/*/report.json``). ``signoff run --release`` on the same
+build gave SIGNOFF PASS at both levels, with 29 and 30 passed
+(``build/signoff/release-*/report.json``). The project's own checks passed
+17 and failed none (``build/checks/run/``). ``make handoff`` then wrote the
+views of both levels from run R's databases (``build/handoff/``).
 
 Commit ``80a6ab8`` changed two steps after the route. The route-stage
 balance pads the leaves only above a spread of 55 ps, and the top's ECO
 repairs hold at FF in two rounds. The change was first tried on run K's
 database, as trials M and N of the run record *Release 1.1: the top's clock
-distribution*, and run L built it from a clean checkout. From ``80a6ab8`` to
-``4fac176`` only the documents, the run records, ``runs/signoff.csv`` and
-``signoff/pending`` changed, so run L ran the flow of ``80a6ab8``. In run L
-the balance brought every clock target of the specification within its
-limit, and the two ECO rounds at FF left the bank input named above at
--0.6 ps. Run K, ``make -k -j2 signoff`` from a clean clone of ``8fb95ee``
-with an empty ``build/``, had signed off the partition and failed the top on
-one hold endpoint at FF (-0.191 ps) and on its record, with a cell area 2.1%
-above that of release 1.0. Run J, an earlier clean run of that flow, was
-lost before sign-off.
+distribution*, and run L built it from a clean clone of ``4fac176``, whose
+flow is that of ``80a6ab8``. In run L the balance brought every clock
+target of the specification within its limit. The partition signed off,
+and the top failed on hold at FF alone, -0.62 ps at
+``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro/wd_in[0]``, because
+the ECO read that endpoint repaired while its path was left as it was.
+Commit ``f7dcb7d`` changes the top's ECO alone (``flow/eco.tcl``,
+``flow/top.mk``). An endpoint that was short of hold before a repair, and
+whose worst path passes no cell that the repair added, gets a buffer at
+its own pin, and a last round at FF repairs only a miss below 1 ps. Run K,
+``make -k -j2 signoff`` from a clean clone of ``8fb95ee`` with an empty
+``build/``, had signed off the partition and failed the top on the same
+endpoint at FF (-0.191 ps) and on its record, with a cell area 2.1% above
+that of release 1.0. Run J, an earlier clean run of that flow, was lost
+before sign-off.
 
 Release 1.0 was built by runs B to F. Run B is ``make signoff`` from a
 clean checkout on the files of commit ``423708a``, followed by ``make
@@ -60,18 +61,18 @@ distribution*).
 
 Run K rerouted the partition with the merged detailed-route script, so the
 routed partition of release 1.1 is not that of release 1.0. Its sign-off
-figures, register latencies and timing models were compared with run B's
-and are the same wherever these notes give them. Run L routed the
+figures, register latencies and timing models were compared with run B's and
+are the same wherever these notes give them. Runs L and R routed the
 partition to the same files as run K (``build/rsd_channel/7_final.def``,
-``7_final.v``, ``build/abstract/``), with the same SPEF and GDS but for
-their dates. Its top gave the same timing and cell reports as run K's up
-to global route, and is its own from the detailed route on. The figures in
-these notes are run L's where no other run is named. A figure that run L
-has not measured is marked as run K's, or as run F's or run B's of release
-1.0. Each figure names the file under ``build/`` that holds it. Figures
-that rest on the memories' typical-only Liberty view are marked as
-estimates. The specification's clock targets, which ``signoff`` does not
-judge, are given under Top clock structure.
+``7_final.v``, ``build/abstract/``), with the same SPEF but for its date.
+Run L's top gave the same timing and cell reports as run K's up to global
+route. Run R's top followed run L's exactly through the route-stage balance,
+with the same balance reports, and is its own from the ECO on. The figures
+in these notes are run R's where no other run is named. A figure of an
+earlier run is marked as that run's. Each figure names the file under
+``build/`` that holds it. Figures that rest on the memories' typical-only
+Liberty view are marked as estimates. The specification's clock targets,
+which ``signoff`` does not judge, are given under Top clock structure.
 
 Outline and placement
 ---------------------
@@ -94,7 +95,7 @@ Outline and placement
        corners at x = 6.912, 150.336, 293.760 and 437.184 um, y = 4.032 um
 
 The sizes come from ``build/signoff/*/report.json`` and the placements from
-``build/rsd_top/final.def`` of run L, the same as those of release 1.0
+``build/rsd_top/final.def`` of run R, the same as those of release 1.0
 (run F). The partitions stand 143.424 um apart, which leaves plain channels
 of 10.746 um between them, and no rows lie beside them. Below them,
 separated by their 2 um halo, a strip of three rows runs along the whole
@@ -103,14 +104,14 @@ core from y = 1.08 to 1.89 um. It holds the 132 input buffers of ``eq_*``
 taps and fill. The band along the north edge, 24.84 um high from
 y = 68.58 um, holds the top's other rows and the four output banks
 (``fakeram7_128x64``). Its rows take the top's logic, the buffers of every
-other port and every hold buffer, 2,179 in run L as in run K. Each bank
-stands flush with the north core edge above the east half of its channel's
-partition, turned so that its pins face the host port, MY for channels 0 and
-1 and R0 for channels 2 and 3. Their lower left corners lie at y = 71.808 um
+other port and every hold buffer, 2,178 in run R. Each bank stands flush
+with the north core edge above the east half of its channel's partition,
+turned so that its pins face the host port, MY for channels 0 and 1 and R0
+for channels 2 and 3. Their lower left corners lie at y = 71.808 um
 and x = 74.304, 217.728, 409.536 and 552.960 um. ``flow/top_floorplan.tcl``
 and ``flow/channel_floorplan.tcl`` place them by query. Every signal port of
 the top meets a buffer before any other cell (sign-off's ``port_buffers``
-item, run L).
+item, run R).
 
 The abstracts obstruct their whole outline, M1 to M9 for ``rsd_top`` and M1
 to M6 for ``rsd_channel``, so the chip routes nothing over the block. The top
@@ -127,15 +128,15 @@ each level from its final database as ``place_pin`` commands, edge by edge
 and from the west or south end of each edge. ``make handoff``
 (``flow/handoff.mk``) puts them in ``build/handoff/rsd_top/rsd_top.pins.tcl``
 and ``build/handoff/rsd_channel/rsd_channel.pins.tcl``. The top's positions
-below are those of run L's ``build/rsd_top/final.def``, the same as in run
-K's ``rsd_top.pins.tcl``, which places every pin where runs C to F did.
+below are those of run R's ``rsd_top.pins.tcl``, which places every pin
+where runs C to F, K and L did.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
      - Pins, from the west or south end
-     - Position (um, run L)
+     - Position (um, run R)
    * - south
      - for channel c = 0 to 3 in turn, ``eq_data[32c]`` to
        ``eq_data[32c+31]`` in bit order and then ``eq_valid[c]``, each
@@ -168,8 +169,8 @@ carry the earlier chip of the cycle, with I in bits 7:0 and Q in bits 15:8,
 and bits 31:16 the later one. The channels run from west to east.
 
 The partition's own pins, which the top's wiring and the hierarchical views
-use, lie as follows (``build/rsd_channel/7_final.def`` of run L, the same
-file as run K's, whose ``rsd_channel.pins.tcl`` gives run B's positions).
+use, lie as follows (run R's ``rsd_channel.pins.tcl``, the same file as
+run K's, which gives run B's positions).
 ``eq_data[0]`` to ``eq_data[31]`` and ``eq_valid`` run along the west half
 of the south edge (x = 2.076 to 65.340). ``cfg_*`` and ``scan_en`` lie on
 the north edge just west of the centre (x = 54.780 to 64.860), ``core_clk``
@@ -260,7 +261,7 @@ drives one halfway to each pair of partitions
 (``partition_clock_middle_west`` and ``_east``), and each of those drives
 one between the two clock pins of its pair (``partition_clock_west`` and
 ``_east``), so that all four pins are reached through equal lengths.
-In runs K and L the three levels stand at x = 288.576 um, at 216.648 and
+In runs K, L and R the three levels stand at x = 288.576 um, at 216.648 and
 360.072 um, and at 144.720 and 431.568 um, on the row at y = 68.85 um and
 the middle pair at y = 69.39 um (``build/rsd_top/final.def``).
 
@@ -272,8 +273,8 @@ splits in two at each level down to eight taps (``clock_tap_0`` to
 tap is therefore reached through seven ``BUFx12_ASAP7_75t_L`` and 251 um of
 wire. Every clock gate that ``core_clk`` feeds and every leaf driver above
 an ungated register or bank is moved to its nearest tap, and the tree
-builder's buffers above them, left without a load, are removed. In run L,
-as in run K, 28 clock gates and 23 leaf drivers were moved and 211 tree
+builder's buffers above them, left without a load, are removed. In run R,
+as in runs K and L, 28 clock gates and 23 leaf drivers were moved and 211 tree
 buffers removed (``build/logs/cts-top.log``). The trunk runs on the row at
 y = 81.0 um, with its root at x = 288.576 um and the taps 71.712 um apart from
 x = 109.296 to 539.568 um (``build/rsd_top/final.def``). The westmost tap,
@@ -285,13 +286,13 @@ the latest leaf on the trunk at SS. First each gate whose latest leaf comes
 more than 12 ps early gets a chain of ``BUFx2_ASAP7_75t_L`` at its clock
 pin, one buffer for each full 25 ps of the gap. Then, in rounds, each leaf
 more than 8 ps early gets such a chain ahead of its driver, until none is
-early. Where the driver is a gate, or also feeds other buffers or gates,
-a chain of ``BUFx4_ASAP7_75t_L`` goes between the driver and the leaf's
+early. Where the driver is a gate, or also feeds other buffers or gates, a
+chain of ``BUFx4_ASAP7_75t_L`` goes between the driver and the leaf's
 registers instead. The output banks are padded to 30 ps before the target,
 because their write data inputs need about 50 ps of hold and the registers
-that launch them have setup to spare. In run L, as in run K, the target was
-468.2 ps at SS, the gate round added 77 buffers and four leaf rounds added
-263, 159, 46 and 7 (``build/logs/cts-top.log``).
+that launch them have setup to spare. In run R, as in runs K and L, the
+target was 468.2 ps at SS, the gate round added 77 buffers and four leaf
+rounds added 263, 159, 46 and 7 (``build/logs/cts-top.log``).
 
 The partitions are then balanced to the top, as in release 1.0. Each
 partition's registers must be clocked from 45 ps before to 0 ps after the
@@ -303,8 +304,8 @@ SS. A buffer that leaves the partition's registers less than 2 ps before
 the top's mean at FF is taken out again, because the ``eq_*`` nets reach
 the partitions from their port buffers in the south strip and carry no hold
 buffer. The partition's register latency comes from
-``build/abstract/rsd_channel_<corner>.latency_ps``. In run L, as in run K,
-the balance kept two buffers on each partition and took the third out
+``build/abstract/rsd_channel_<corner>.latency_ps``. In run R, as in runs K
+and L, the balance kept two buffers on each partition and took the third out
 again at FF (``build/logs/cts-top.log``).
 
 The port registers are no longer moved up their branch or padded on their
@@ -331,12 +332,12 @@ stage's estimate nor the global route predicts the routed wires of a
 trunk. In release 1.0 the four partitions were within 1 ps of each other
 at the clock stage and 11 ps apart once routed.
 
-These are the rules of ``80a6ab8`` (``flow/top_balance.tcl``), which run L
-built. In ``8fb95ee``, which run K built, both limits on the spread were
-50 ps, and run K's second pass padded the leaves again at a spread of
+These are the rules of ``80a6ab8`` (``flow/top_balance.tcl``), which runs L
+and R built. In ``8fb95ee``, which run K built, both limits on the spread
+were 50 ps, and run K's second pass padded the leaves again at a spread of
 51.7 ps. That raised the top's mean by 12.2 ps and left ``u_channel0`` and
-``u_channel1`` outside their window at SS. Run L's balance went as
-follows.
+``u_channel1`` outside their window at SS. Run R's balance went as follows,
+with the same reports as run L's up to the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -364,13 +365,14 @@ follows.
      - -22.0 to -11.5
    * - pass 2, a ``BUFx2_ASAP7_75t_L`` at ``u_channel2`` and no leaf
        buffer, then the ECO (final)
-     - 431.5 to 480.5 (49.0)
+     - 431.5 to 480.4 (48.9)
      - 469.0
      - -39.4 to -24.0
-     - -17.3 to -6.9
+     - -17.2 to -6.8
 
 The clock stage's figures come from
-``build/rsd_top/reports/5_1_cts.balance.txt``, the same file as run K's,
+``build/rsd_top/reports/5_1_cts.balance.txt``, the same file as those of
+runs K and L,
 those of the routed top and of the first pass from
 ``build/logs/balance-top.log``, where each pass also writes its own report
 (``build/rsd_top/reports/6_2_balance_1.balance.txt`` and
@@ -379,48 +381,47 @@ those of the routed top and of the first pass from
 it starts from, so the state after the second pass was not measured before
 the ECO. The second pass found the spread at 47.3 ps, within its 55 ps,
 and left the leaves as they were. Its placement and route of 2 nets and
-5 neighbours' nets took 1,600 s, against 1,640 s for the first pass's
+5 neighbours' nets took 1,883 s, against 1,486 s for the first pass's
 310 nets and 2,401 neighbours' nets, because the detailed router sweeps
 the whole die in every pass.
 
-Run L's detailed route came out within 1.2 ps of run K's. The routed top
-and the first pass gave run J's figures to the tenth of a picosecond, and
-the first pass padded 158 leaves where run K's padded 170 (run record
-*Release 1.1: the top's clock distribution*). The second pass therefore
-found a spread of 47.3 ps, where run K's found 51.7 ps, and ``u_channel3``
-39.0 ps before the top's mean, inside the 40 ps of the rule, so only
-``u_channel2`` got a ``BUFx2_ASAP7_75t_L``. In trial M, on run K's first
-pass, ``u_channel2`` and ``u_channel3`` got one each. Between the start of
-the second pass and the final database, ``u_channel2``'s registers moved
-29.2 ps later at SS
-(``build/rsd_top/reports/6_2_balance.balance.txt`` and
-``7_final.balance.txt``), where the rule assumes about 20 ps for the buffer.
-The final spread of 49.0 ps at SS lies 3.7 ps below trial N's 52.7 ps, and
-``u_channel3`` stays 39.4 ps before the top's mean, where trial N had it
-12.5 ps before.
+The detailed route of runs L and R came out within 1.2 ps of run K's. The
+routed top and the first pass gave run J's figures to the tenth of a
+picosecond, and the first pass padded 158 leaves where run K's padded 170
+(run record *Release 1.1: the top's clock distribution*). The second pass
+therefore found a spread of 47.3 ps, where run K's found 51.7 ps, and
+``u_channel3`` 39.0 ps before the top's mean, inside the 40 ps of the rule,
+so only ``u_channel2`` got a ``BUFx2_ASAP7_75t_L``. In trial M, on run K's
+first pass, ``u_channel2`` and ``u_channel3`` got one each. Between the
+start of the second pass and the final database, ``u_channel2``'s registers
+moved 29.2 ps later at SS (``build/rsd_top/reports/6_2_balance.balance.txt``
+and ``7_final.balance.txt``), where the rule assumes about 20 ps for the
+buffer. The final spread of 48.9 ps at SS lies 3.8 ps below trial N's
+52.7 ps, and ``u_channel3`` stays 39.4 ps before the top's mean, where
+trial N had it 12.5 ps before.
 
 The specification's clock targets, which ``signoff`` does not judge, are
 measured on the final database with extracted parasitics by the project's
-targets check (``build/checks/run/targets.log``). Run L meets every one.
+targets check (``build/checks/run/targets.log``). Run R meets every one.
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Limit
-     - Run L
+     - Run R
      - Run K
    * - spread of the top's registers and banks at SS
      - at most 60 ps
-     - 48.95 ps (431.5 to 480.5 ps)
+     - 48.91 ps (431.5 to 480.4 ps)
      - 44.77 ps
    * - partitions' registers less the top's mean at SS
      - -45 to 0 ps
-     - -39.39 to -23.99 ps
+     - -39.37 to -23.97 ps
      - -49.61 to -24.98 ps, missed by ``u_channel0`` and ``u_channel1``
    * - partitions' registers less the top's mean at FF
      - -45 to 0 ps
-     - -17.27 to -6.85 ps
+     - -17.25 to -6.83 ps
      - -21.51 to -9.93 ps
    * - partition model's insertion less its register mean, SS and FF
      - -5 to 5 ps
@@ -435,8 +436,9 @@ a source latency of 0 and without port drivers. Their clock tree paths
 therefore run from the clock pin. The sign-off figures include a
 ``BUFx2_ASAP7_75t_L`` driving the clock port.
 
-Partition, run L. Runs B and K gave the same figures in every row, and
-run L's latency files and models are the same files as run K's:
+Partition, run R. Runs B, K and L gave the same figures in every row, and
+run R's latency files and models are the same files as those of runs K
+and L:
 
 .. list-table::
    :header-rows: 1
@@ -467,14 +469,13 @@ the mean late arrival over the registers, in place of the earliest and the
 latest register. The middle of the model's range then lies within 0.1 ps of
 the measured register mean at every corner, against the specification's 5 ps
 either way. Runs C to F built and signed off the top on run B's models. Runs
-F, K and L wrote them again from their own routed partitions
+F, K, L and R wrote them again from their own routed partitions
 (``build/abstract/``), with the same latencies and clock tree paths, and
-runs K and L built and timed their tops on those they wrote. ``make
-handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D, F and K.
-It has not run on run L's build. The top is balanced to the measured mean,
-not to the model.
+runs K, L and R built and timed their tops on those they wrote. ``make
+handoff`` copied them to ``build/handoff/rsd_channel/`` in runs D, F, K and
+R. The top is balanced to the measured mean, not to the model.
 
-Top, run L:
+Top, run R:
 
 .. list-table::
    :header-rows: 1
@@ -491,13 +492,13 @@ Top, run L:
      - 347.2
      - ``build/signoff/rsd_top/report.json``
    * - ``core_clk`` arrival range at the top's 1,679 registers and banks
-     - 431.5 to 480.5
+     - 431.5 to 480.4
      - 253.4 to 286.9
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - partitions' register mean less the top's mean
      - -39.4 to -24.0
-     - -17.3 to -6.9
+     - -17.2 to -6.8
      -
      - ``build/rsd_top/reports/7_final.balance.txt``
    * - ``ring_clk`` mean arrival at the ring registers, port driven by a
@@ -507,39 +508,39 @@ Top, run L:
      - 277.7
      - ``build/signoff/rsd_top/report.json``
 
-``make handoff`` has not run on run L's build, so the top's timing models
-of release 1.1 have not been written and their clock tree paths are not
-measured. Run K's models (``build/handoff/rsd_top/rsd_top_<corner>.lib``),
-written from run K's own routed top, gave the following.
+The top's timing models of release 1.1
+(``build/handoff/rsd_top/rsd_top_<corner>.lib``), which ``make handoff``
+wrote from run R's routed top, give the following.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run K (ps)
+   * - Figure, run R (ps)
      - SS
      - FF
      - TT
    * - ``core_clk`` model clock tree path, rising edge, min to max
-     - 193.2 to 471.0
-     - 122.5 to 284.4
-     - 148.4 to 353.0
+     - 189.6 to 457.6
+     - 119.1 to 276.9
+     - 144.7 to 342.5
    * - ``ring_clk`` model clock tree path, rising edge, min to max
-     - 329.5 to 371.1
-     - 200.0 to 223.2
-     - 246.9 to 277.0
+     - 329.1 to 370.5
+     - 199.8 to 222.9
+     - 246.7 to 276.6
 
 The top's models (``flow/top_views.tcl``) give the earliest and the latest
 clock tree path as the model writer finds them, without the restatement to
 the mean that the partition's models get, and without the port driver.
-Run K's ``core_clk`` range is 277.8 ps wide at SS, where its top's
-registers and banks spanned 44.8 ps, so the earliest path ends at a clock
-pin other than those registers and banks. Which pin it is was not traced.
+The ``core_clk`` range is 268.0 ps wide at SS, where the top's registers
+and banks span 48.9 ps, so the earliest path ends at a clock pin other
+than those registers and banks. Which pin it is was not traced. Run K's
+models had the same form, with 193.2 to 471.0 ps for ``core_clk`` at SS.
 
 Sign-off measured 42.7 ps of clock slew at TT at the top, 1.2 ps more than
 in run K, and 19.8 ps in the partition. The port registers of ``core_clk``
-at the top lay up to 9.7 ps from the mean at SS, against the 56.8 ps that
+at the top lay up to 9.6 ps from the mean at SS, against the 56.8 ps that
 sign-off allows, and those of ``ring_clk`` up to 18.6 ps. The partition's
-port registers lay up to 23.0 ps from its own mean, as in runs B and K
+port registers lay up to 23.0 ps from its own mean, as in runs B, K and L
 (``report.json``).
 
 Port budgets
@@ -552,14 +553,14 @@ therefore taken to be clocked at the same time as the block's average
 register. The written SDC expresses this
 with ``-reference_pin`` on the register clock pin nearest that mean, which
 was ``g_lane[0].u_word_assembler.write_data[17]_reg/CLK`` for ``core_clk``
-and ``ring_mode[10]_reg/CLK`` for ``ring_clk`` at the top in run L
+and ``ring_mode[10]_reg/CLK`` for ``ring_clk`` at the top in run R
 (``build/rsd_top/final.sdc``), and ``rs_first_reg/CLK`` in the partition,
 as in run B (``build/rsd_channel/7_final.sdc``, which ``make handoff``
 copies to ``rsd_channel.sdc``). Sign-off picks the nearest register again
 at each corner once the parasitics are read. For ``core_clk`` it took
-``g_lane[0].u_descrambler.port_corrected[3]_reg/CLK`` at SS,
-``host_data[12]_reg/CLK`` at TT and
-``u_counter_snapshot.snapshot[22]_reg/CLK`` at FF
+``g_lane[0].u_descrambler.port_corrected[2]_reg/CLK`` at SS,
+``g_lane[3].u_word_assembler.assembled[12]_reg/CLK`` at TT and
+``g_pair[0].u_output_memory.read_data[39]_reg/CLK`` at FF
 (``build/signoff/rsd_top/timing/*/*/effective.sdc``). Inputs
 are driven by a ``BUFx2_ASAP7_75t_L`` and outputs see 4 fF.
 
@@ -659,7 +660,7 @@ The minimum delay of -25 ps on ``eq_*`` and ``scan_in*`` keeps 25 ps of hold
 inside the partition, because those nets reach the partition from a port
 buffer of the top or from the neighbouring partition without a hold buffer,
 and the top's derate slows the capturing clock against the top's reference.
-In run L, as in runs F and K, every ``eq_*`` net runs from its buffer in the
+In run R, as in runs F, K and L, every ``eq_*`` net runs from its buffer in the
 south strip straight to the partition pin, the 24 ``scan_in*`` nets between
 neighbouring partitions join partition pins alone, and ``scan_in[0]`` to
 ``scan_in[7]`` reach ``u_channel0`` from their port buffers
@@ -668,12 +669,11 @@ the top's 455 ps plus the short path from the top's pin through its buffer.
 The derivation of the budgets is in the specification, section Timing
 budgets.
 
-The top's timing models give the budgets at the pins, counted from the
-clock pin with the clock tree included and without the port driver. Run
-L's models have not been written (see Insertion delays). Run K's models
+The top's timing models give the budgets at the pins, counted from the clock
+pin with the clock tree included and without the port driver. Run R's models
 (``build/handoff/rsd_top/rsd_top_<corner>.lib``) give the following worst
-arcs of each group. A negative setup means that the data may arrive
-after the clock edge at the pin. Outputs are given at the 4 fF load of the
+arcs of each group. A negative setup means that the data may arrive after
+the clock edge at the pin. Outputs are given at the 4 fF load of the
 constraints. ``scan_en`` is timed as a data input, as in the flow's own
 runs.
 
@@ -686,40 +686,40 @@ runs.
      - FF, setup / hold (ps)
    * - ``eq_data``, ``eq_valid`` in
      - ``core_clk``
-     - -186.3 / 275.0
-     - -141.9 / 187.9
+     - -182.9 / 261.9
+     - -138.6 / 183.2
    * - ``host_ready`` in
      - ``core_clk``
-     - -87.2 / 327.7
-     - -77.8 / 206.1
+     - -88.8 / 326.7
+     - -78.4 / 205.5
    * - ``scan_in[0]`` to ``scan_in[9]`` in
      - ``core_clk``
-     - -163.2 / 360.4
-     - -106.2 / 220.2
+     - -163.6 / 337.9
+     - -106.4 / 208.1
    * - ``scan_en`` in
      - ``core_clk``
-     - 185.7 / 400.5
-     - 144.4 / 228.6
+     - 216.3 / 400.2
+     - 161.5 / 228.4
    * - ``scan_en`` in
      - ``ring_clk``
-     - 157.8 / 229.4
-     - 61.8 / 137.2
+     - 160.8 / 226.1
+     - 64.2 / 134.6
    * - ``ring_in_valid``, ``ring_in_data`` in
      - ``ring_clk``
-     - -116.9 / 223.7
-     - -58.6 / 136.1
+     - -115.4 / 223.6
+     - -57.4 / 136.0
    * - ``scan_in[10]`` in
      - ``ring_clk``
-     - -157.4 / 199.8
-     - -86.0 / 111.4
+     - -155.0 / 197.1
+     - -83.7 / 109.2
    * - ``core_rst_n`` in (setup only)
      - ``core_clk``
-     - -399.2
-     - -243.3
+     - -398.4
+     - -243.0
    * - ``ring_rst_n`` in (setup only)
      - ``ring_clk``
-     - -87.2
-     - -53.8
+     - -86.8
+     - -53.5
 
 .. list-table::
    :header-rows: 1
@@ -730,20 +730,20 @@ runs.
      - FF, clock to output at 4 fF, min to max (ps)
    * - ``host_*`` out
      - ``core_clk``
-     - 574.8 to 608.7
-     - 336.5 to 351.6
+     - 556.1 to 593.7
+     - 326.6 to 345.2
    * - ``scan_out[0]`` to ``scan_out[9]`` out
      - ``core_clk``
-     - 592.2 to 704.3
-     - 337.8 to 417.7
+     - 572.0 to 676.0
+     - 326.9 to 402.6
    * - ``ring_out_valid``, ``ring_out_data`` out
      - ``ring_clk``
-     - 639.7 to 703.5
-     - 375.5 to 423.1
+     - 634.4 to 703.1
+     - 372.2 to 423.0
    * - ``scan_out[10]`` out
      - ``ring_clk``
      - 624.9 to 630.2
-     - 366.5 to 370.1
+     - 366.6 to 370.2
 
 The output figures were interpolated from the models' load tables.
 
@@ -843,10 +843,10 @@ branches became hold misses on the scan paths.
      - ring registers and the ring side of the crossings
 
 The lengths come from ``build/rsd_top/reports/scan_chains.txt`` and
-``build/rsd_channel/reports/scan_chains.txt`` of run L, which name every
-flip-flop in chain order and are the same files as run K's. The top's
-chains had the same lengths in runs C to F, and the partition's in run B.
-In runs C to F, K and L chain 8 runs from
+``build/rsd_channel/reports/scan_chains.txt`` of run R, which name every
+flip-flop in chain order and are the same files as those of runs K and L.
+The top's chains had the same lengths in runs C to F, and the partition's in
+run B. In runs C to F, K, L and R chain 8 runs from
 ``g_lane[0].u_word_assembler.write_data[32]_reg`` to
 ``g_lane[3].u_word_assembler.write_data[0]_reg``, chain 9 from
 ``g_lane[0].u_word_assembler.assembled[5]_reg`` to
@@ -864,13 +864,13 @@ In run B ``scripts/scan_shift.sh`` shifted a pattern through every chain of
 the routed netlists of both levels at 10 ns, with ``ring_clk`` a quarter
 period behind ``core_clk``, and every chain passed
 (``build/scan/top/shift.log``, ``build/scan/channel/shift.log``). It holds
-``scan_en`` high throughout, so capture was not simulated. In runs F, K
-and L the same check passed on both levels, with the top's chains as
+``scan_en`` high throughout, so capture was not simulated. In runs F, K,
+L and R the same check passed on both levels, with the top's chains as
 strung by clock gate, in the routed netlists
-(``build/checks/run/scan_shift.log``). In run L sign-off timed ``shift``
-mode at +3,688.1 ps of setup at SS and -0.62 ps of hold at FF at the top,
-on the bank input that fails in ``func`` too, and at +3,759.2 ps of setup
-in the partition, as in runs B and K. No test patterns or
+(``build/checks/run/scan_shift.log``). In run R sign-off timed ``shift``
+mode at +3,688.2 ps of setup at SS and +5.07 ps of hold at FF at the top,
+on the same path as in ``func``, and at +3,759.2 ps of setup in the
+partition, as in runs B, K and L. No test patterns or
 fault coverage have been produced.
 
 Power
@@ -878,16 +878,16 @@ Power
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.63 V at SS, 0.70 V at
 TT and 0.77 V at FF. Run C built the top's grid below from
-``flow/top_pdn.tcl``, and runs D to F, K and L have the same grid. Run B
+``flow/top_pdn.tcl``, and runs D to F, K, L and R have the same grid. Run B
 built the partition's from ``flow/channel_pdn.tcl`` of ``423708a``, and
-those of runs K and L are the same.
+those of runs K, L and R are the same.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
-     - ``rsd_top``, runs F, K and L
-     - ``rsd_channel``, runs B, K and L
+     - ``rsd_top``, runs F, K, L and R
+     - ``rsd_channel``, runs B, K, L and R
    * - M1, M2
      - rails on the rows of the strip and the band, 0.018 um
      - rails on every row, 0.018 um
@@ -914,12 +914,12 @@ those of runs K and L are the same.
 The pitch is that of one net's straps. Each partition draws its whole
 current through the M7 straps above it, where the top's worst drop lies, so
 the M7, M8 and M9 pitches are half those of run B (10.8, 10.8 and 21.6 um).
-In runs F, K and L (``build/rsd_top/final.def``, the same grid as run C's)
+In runs F, K, L and R (``build/rsd_top/final.def``, the same grid as run C's)
 the top has 53 ``VDD`` and 53 ``VSS`` straps on M9, with the ``VDD``
 straps centred from x = 8.128 um to 569.728 um and each ``VSS`` strap
 2.4 um west of a ``VDD`` strap. Each
 strap forms three pin shapes, 159 on each net. The partition has 23 M6 pin
-shapes on each net in runs B, K and L
+shapes on each net in runs B, K, L and R
 (``build/signoff/rsd_channel/report.json``).
 
 The requirements allow 3% of static IR drop on each rail. The
@@ -952,8 +952,9 @@ the nominal voltage to those straps.
 The power behind these figures comes from the bench's ``workload`` run
 (11,856 ns) at TT with every SRAM macro counted at its Liberty power plus the
 specification's 5 mW. A partition draws 26.9 mW, 22.5 mW of it in its
-three memories, as in run B. The whole top draws 139.5 mW, with each
-partition counted at its own 26.85 mW (``build/signoff/*/report.json``).
+three memories, as in run B. The whole top draws 139.51 mW, 1.40 mW of it
+in the top's clock network, with each partition counted at its own
+26.85 mW (``build/signoff/*/report.json``).
 Run F's first sign-off read the same IR drop and 139.6 mW. At
 0.70 V that is about 38 mA a partition and 199 mA for the block. The SS and
 FF power were not run, so no current is given for those corners. These
@@ -971,12 +972,12 @@ What was run
      - Result
      - File
    * - ``signoff run signoff/rsd_channel.toml``
-     - Run L: SIGNOFF PASS, 29 passed, with all 16 items of the record
+     - Run R: SIGNOFF PASS, 29 passed, with all 16 items of the record
        passed. Not applicable were frozen, antenna, rebuilt, levels and
        faults. Setup +107.4 ps (SS), hold +8.8 ps (FF), 25,511 placed cells,
        3,503.2 um2 of cells, power 26.85 mW (TT, estimate), IR drop 0.46%,
-       clock slew 19.8 ps and port skew 23.0 ps, every figure as in runs B
-       and K.
+       clock slew 19.8 ps and port skew 23.0 ps, every figure as in runs B,
+       K and L.
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_channel.toml``
      - Run F: SIGNOFF PASS, 29 passed; not applicable: frozen, antenna,
@@ -984,18 +985,25 @@ What was run
        every figure as in run B, where ``lock`` was not applicable.
      - ``build/signoff/rsd_channel/report.json``
    * - ``signoff run signoff/rsd_top.toml``
+     - Run R: SIGNOFF PASS, 30 passed. ``record`` passed on all 17 items
+       against the rows of ``runs/signoff.csv`` in ``f7dcb7d``, which are
+       trial N's (cell area 1,578.2 um2 against 1,578.5 um2). Not
+       applicable were frozen, antenna, rebuilt and faults. Setup
+       +118.1 ps (SS). Hold +5.07 ps at FF, +10.82 ps at SS and +11.49 ps
+       at TT, in both modes, the FF figure on the path from
+       ``g_lane[3].u_descrambler.port_data[22]_reg`` to
+       ``beat_data[118]_reg/D``. Port skew 18.6 ps (SS), clock slew
+       42.7 ps (TT), power 139.51 mW with 1.40 mW in the clock network
+       (TT, estimate), IR drop 1.11%, 10,866 placed cells (1,578.2 um2),
+       101,329 vias and 116,970 um of wire, DRC and LVS clean.
+     - ``build/signoff/rsd_top/report.json``
+   * - ``signoff run signoff/rsd_top.toml``
      - Run L: SIGNOFF FAIL, 29 passed. ``slack`` failed on hold at FF in
        both modes, -0.62 ps at the input ``wd_in[0]`` of
        ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro`` from
        ``g_lane[3].u_word_assembler.write_data[0]_reg``, 1 of 4,618
-       endpoints, the endpoint that failed in run K. ``record`` passed on
-       all 17 items against the rows of ``runs/signoff.csv`` in
-       ``4fac176``, which are trial N's (cell area 1,578.2 um2 against
-       1,578.5 um2). Not applicable were frozen, antenna, rebuilt and
-       faults. Setup +118.2 ps (SS), hold +10.9 ps at SS and +11.6 ps at
-       TT, port skew 18.6 ps (SS), clock slew 42.7 ps (TT), power
-       139.5 mW (TT, estimate), IR drop 1.11%, 10,867 placed cells, DRC
-       and LVS clean.
+       endpoints, the endpoint that failed in run K. Every other item
+       passed, the record among them.
      - ``build/signoff/rsd_top/report.json``
    * - ``signoff run signoff/rsd_top.toml``
      - Run F: SIGNOFF FAIL, 28 passed; failed: clocks, on its pending row
@@ -1019,17 +1027,19 @@ What was run
      - ``rsd_channel`` on run F's build: SIGNOFF PASS, 29 passed.
        ``rsd_top``: started, and its verdict lost when the machine was shut
        down during the run; not recorded. Not run on run K's build. On run
-       L's build: ``rsd_channel`` SIGNOFF PASS, 29 passed, with nothing
-       open; ``rsd_top`` not run, since its sign-off failed.
-     - ``build/signoff/release-rsd_channel/``
+       L's build, ``rsd_channel`` gave SIGNOFF PASS with 29 passed, and
+       ``rsd_top`` was not run, since its sign-off failed. On run R's
+       build, both levels gave SIGNOFF PASS, with 29 passed for
+       ``rsd_channel`` and 30 for ``rsd_top`` and nothing open.
+     - ``build/signoff/release-*/``
    * - ``tests/run_checks.sh``
-     - Run L: 16 passed, 1 failed (flat timing), every bad input failing as
-       it should. The comparison with the pre-change design, the four-state
-       reset check of the RTL, the synthesized and the final netlists, the
-       search for the withdrawn shape, the scan shift, the targets check
-       and the top's floorplan check passed. Flat timing failed on hold at
-       the bank input that fails sign-off (below). The targets check met
-       all 21 of its targets, among them the clock targets of Top clock
+     - Run R: 17 passed, 0 failed, every bad input failing as it should. The
+       comparison with the pre-change design, the four-state reset check of
+       the RTL, the synthesized and the final netlists, the search for the
+       withdrawn shape, the scan shift, flat timing, the targets check and
+       the top's floorplan check passed. Run L had failed flat timing alone,
+       on the bank input that failed its sign-off. The targets check met all
+       21 of its targets, among them the clock targets of Top clock
        structure, a starting utilization of 53.99% in the partition,
        channels of 10.75 um, no SLVT cell and an RS latency of 78 cycles at
        P = 4 and 134 at P = 2. No hand-off views had been built, so the
@@ -1047,14 +1057,14 @@ What was run
        before the machine was replaced.
      - ``build/checks/run/``
    * - flat timing, the four partitions linked under the top
-     - Run L: FAIL, 2 faults. Setup +107.4 ps (``func``, SS). Hold
-       +10.9 ps at SS and -0.6 ps at FF, the latter at ``wd_in[0]`` of
-       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``, and +16.4
-       and +11.3 ps on the paths across the partition boundary. In
-       ``shift`` hold was +27.1 ps at SS and +8.2 ps at FF
-       (``build/checks/run/flat_timing.log``). The path from ``scan_in[8]``
-       to ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, which
-       failed in run K, read +11.5 ps at SS and +5.2 ps at FF.
+     - Run R: PASS. Setup +107.4 ps (``func``, SS). Hold +10.8 ps at SS
+       and +4.6 ps at FF, both on the path from ``scan_in[8]`` to
+       ``g_lane[0].u_word_assembler.write_data[32]_reg/SI``, which failed
+       in run K, and +16.4 and +11.4 ps on the paths across the partition
+       boundary. In ``shift`` hold was +27.1 ps at SS and +8.2 ps at FF
+       (``build/checks/run/flat_timing.log``). Run L failed with -0.6 ps
+       of hold at FF at ``wd_in[0]`` of
+       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``.
      - ``build/flat/*.txt``
    * - flat timing, the four partitions linked under the top
      - Run F: setup +107.4 ps (``func``, SS); hold +24.3 ps at SS and
@@ -1062,7 +1072,7 @@ What was run
        partition boundary (``build/checks/run/flat_timing.log``).
      - ``build/flat/*.txt``
    * - scan shift through every chain
-     - Runs F, K and L: pass at both levels.
+     - Runs F, K, L and R: pass at both levels.
      - ``build/checks/run/scan_shift.log``
    * - ``make handoff``
      - Run B: the views of both levels written. Run D: the top's views
@@ -1072,6 +1082,9 @@ What was run
        same as run B's but for the dates in the GDS and SPEF. Run K: the
        views of both levels written from its own databases, the partition's
        models the same files as its ``build/abstract/``. Run L: not run.
+       Run R: the views of both levels written from its own databases
+       after its checks, the partition's models and both pin order files
+       the same files as run K's.
      - ``build/handoff/``
 
 Hold is repaired at the clock stage, at global route and in the ECO. These
@@ -1081,8 +1094,8 @@ output reaches 18 ps of hold uncertainty, 10 ps more than the SDC
 at FF on one such path, where the top with the partition's timing model
 read +3.2 ps. Which part of the path the model leaves out was not traced,
 so the margin is taken at the top. The final reports and sign-off read the
-SDC alone. Run F's top holds 2,173 hold buffers, and runs K and L hold
-2,179 each (``build/rsd_top/reports/7_final.cells.txt``).
+SDC alone. Run R's top holds 2,178 hold buffers, run F's 2,173 and those
+of runs K and L 2,179 each (``build/rsd_top/reports/7_final.cells.txt``).
 
 The top's ECO in run F first repaired hold with the fast corner alone, as
 sign-off times it. That pass read -5.0 ps with the boundary margin,
@@ -1099,8 +1112,22 @@ in 1,574 s. Once routed, the bank input ``wd_in[0]`` of
 ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro`` read -0.2 ps at FF.
 Since ``80a6ab8`` the ECO repairs hold at FF in two rounds, each on a new
 extraction, so that the second round repairs what the first round's route
-moved. Run L's ECO went as follows (``build/logs/eco-top.log``,
-``build/rsd_top/reports/6_3_eco*.timing.txt``).
+moved. In run L that bank input was already short before the ECO, at
+-0.6 ps, and neither round added delay to its path, although each read it
+repaired. As the run record *Release 1.1: the top's clock distribution*
+shows, the repair read the path as mended through the estimated load of a
+changed net on the launching register's output, and the route took that
+load away. Run L's top therefore failed sign-off by 0.62 ps at that
+input.
+
+Since ``f7dcb7d`` each round at FF checks every endpoint that was short
+before its repair. Where no worst path to such an endpoint passes a cell
+that the repair added, the endpoint gets a ``BUFx2_ASAP7_75t_L`` at its
+own pin (``insert_buffer -load_pins``), provided that it has at least
+50 ps of setup slack. After the round at both corners, which judges hold
+at SS, a last round at FF repairs only a miss below 1 ps, so that no route
+of the rounds before goes unjudged at FF. Run R's ECO went as follows
+(``build/logs/eco-top.log``, ``build/rsd_top/reports/6_3_eco*.timing.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -1112,32 +1139,35 @@ moved. Run L's ECO went as follows (``build/logs/eco-top.log``,
      - Hold after, routed and extracted
    * - 1, FF alone
      - -4.1 ps at FF, at ``g_lane[3].u_descrambler.port_valid_reg/SI``
-     - 41 hold buffers on 46 endpoints
-     - 90, 595, 1,378 s
-     - -0.9 ps at FF, at ``wd_in[0]`` above
+     - 41 hold buffers on 46 endpoints, and one buffer at the pin of
+       ``wd_in[0]`` above
+     - 92, 618, 1,364 s
+     - +4.8 ps at FF
    * - 2, FF alone
-     - -0.9 ps at FF
-     - 4 hold buffers on 5 endpoints
-     - 8, 101, 1,363 s
-     - -0.6 ps at FF, at ``wd_in[0]`` above
+     - +4.8 ps at FF
+     - 2 hold buffers on 2 endpoints
+     - 4, 54, 1,745 s
+     - +5.1 ps at FF
    * - both corners, hold at SS
-     - +10.9 ps at SS, setup +100.8 ps
+     - +10.8 ps at SS, setup +100.8 ps
+     - nothing
+     -
+     -
+   * - last, FF alone, acting only below 1 ps
+     - +5.1 ps at FF
      - nothing
      -
      -
 
-The bank input was already short before the ECO, at -0.6 ps
-(``6_3_eco_hold_1_before.timing.txt``). Its data arrived at 318.5 ps then
-and at 318.4 ps in the final database (``7_final_ff.timing.txt``), so
-neither round added delay to its path, although each ended with every
-endpoint at 5 ps or more by the repair's own timing (+5.1 and +5.2 ps,
-``build/logs/eco-top.log``). In run K the same path arrived at 329.8 ps
-before and after its ECO. The run record *Release 1.1: the top's clock
-distribution* gives the cause: the repair read the path as mended through
-the estimated load of a changed net on the launching register's output, and
-the route took that load away. The round at both corners judges hold at SS
-alone, so nothing repaired it. The final reports read setup +102.8 ps and
-hold +10.9 ps at SS, and hold -0.6 ps at FF at that input
+In the first round the bank input read -0.6 ps before the repair
+(``6_3_eco_hold_1_before.timing.txt``). The repair left its path as it
+was and read it at +6.8 ps by the estimate, so the input got a buffer at
+its pin, which the estimate put at +14.6 ps with 946.3 ps of setup slack.
+Once routed, sign-off reads +7.9 ps of hold at FF at that input
+(``build/signoff/rsd_top/timing/func/FF/sta.tsv``). In the second round
+every short endpoint was reached through a new buffer, so no pin got one.
+The final reports read setup +102.8 ps and hold +10.8 ps at SS, and hold
++5.1 ps at FF at ``beat_data[118]_reg/D``
 (``build/rsd_top/reports/7_final_ss.timing.txt`` and
 ``7_final_ff.timing.txt``).
 
@@ -1145,7 +1175,7 @@ Sign-off left these out or judged them in part:
 
 * Power and IR drop were analysed at TT alone.
 * The DRC deck ran on 36 of the partition's 98 windows and 116 of the
-  top's 580 in runs F, K and L, as ``signoff`` samples them.
+  top's 580 in runs F, K, L and R, as ``signoff`` samples them.
 * LVS traced the metal and vias of the GDS to the cells' pins, because the
   kit has no LVS deck, and no device was extracted. The memories are black
   boxes taken as their LEF pins in DRC and LVS.
@@ -1154,7 +1184,7 @@ Sign-off left these out or judged them in part:
 * The kit has no antenna rules.
 * The crossing check is structural and did not search ``shift`` mode.
 * ``lock`` was not applicable in run B's clean clone. It passed at both
-  levels in runs F, K and L.
+  levels in runs F, K, L and R.
 * Nothing was timed at chip level, and no test patterns were generated.
 
 Estimates: every power, current and IR figure, and the timing of every path
@@ -1171,42 +1201,32 @@ Known limits
    * - Item
      - Figure
      - Effect on integration
-   * - hold of the top at FF
-     - Run L: -0.62 ps at ``wd_in[0]`` of
-       ``g_pair[1].u_output_memory.g_bank[1].u_sram.u_macro``, 1 of 4,618
-       endpoints, in both modes (``build/signoff/rsd_top/report.json``), and
-       -0.6 ps in flat timing (``build/checks/run/flat_timing.log``). The
-       input read -0.6 ps before the ECO, and neither of the ECO's two
-       rounds at FF added delay to its path (see What was run). Run K
-       failed on the same input by 0.191 ps.
-     - The top of run L is not signed off. The path runs from a register of
-       the top to a bank and touches no pin of the block.
    * - hold buffers at the top
-     - Run L: 2,179, against an aim below 700. The clock stage left 1,038,
-       global route raised them to 2,130 and the ECO's two rounds to 2,175
-       and 2,179 (``build/rsd_top/reports/*.cells.txt``). Runs F and K had
-       2,173 and 2,179.
+     - Run R: 2,178, against an aim below 700. The clock stage left 1,038,
+       global route raised them to 2,130 and the ECO's two rounds at FF to
+       2,176 and 2,178 (``build/rsd_top/reports/*.cells.txt``). Runs F, K
+       and L had 2,173, 2,179 and 2,179. The banks' write data inputs want
+       about 50 ps of hold each, and paths between leaves of different taps
+       carry the trunk's derate. ``scripts/hold_recover.tcl``, which takes
+       out the hold buffers that the final clocks no longer need, took a
+       copy of a routed final top from 2,180 to 1,479 with every timing
+       check of sign-off still passing (trial Q of the run record
+       *Release 1.1: the top's clock distribution*). It is not in the flow
+       of release 1.1.
      - None at the pins.
-   * - release 1.1
-     - Commit ``4fac176``, built by run L. The partition is signed off and
-       the top is not, on the hold above. ``make handoff`` has not run on
-       run L's build, and ``signoff run --release`` has run on the partition
-       alone.
-     - No hand-off view of release 1.1 has been written, and the top is not
-       signed off.
    * - rows of ``signoff/pending``
-     - One row stays, for flat timing, and names run L's miss at the bank
-       input above. The row for the targets check was taken out, because
-       run L passes that check. The flat timing row is one of the
-       project's own, which ``signoff`` does not judge.
+     - One row stays, for the hold buffers above, with run R's 2,178. The
+       row for flat timing was taken out, because run R passes that check.
+       The row names one of the project's own targets, which ``signoff``
+       does not judge.
      - none
 
 The clock skew at the port registers, which failed sign-off in run D at
 68.9 ps, passed at 23.2 ps in run F and passes at 18.6 ps on ``ring_clk``
-and 9.7 ps on ``core_clk`` in run L. Flat timing across the hierarchy,
+and 9.6 ps on ``core_clk`` in run R. Flat timing across the hierarchy,
 which failed by 3.9 ps of hold in run D, passed in run F, failed in run K
-on the path from ``scan_in[8]`` and fails in run L on the bank input above
-alone.
+on the path from ``scan_in[8]`` and in run L on the bank input
+``wd_in[0]`` alone, and passes in run R.
 
 Release 1.0's top, as run F built it, passes ``signoff`` (SIGNOFF PASS at
 ``0b643da``), while the project's targets check fails on two of its clock
@@ -1216,9 +1236,9 @@ different times. ``u_channel0`` and ``u_channel1`` were clocked 7.15 and
 5.97 ps after the top's mean at FF, because the router laid the west half
 of the partitions' trunk on M4 alone (run F, ``7_final.balance.txt`` and
 the targets check). Release 1.1's clock distribution and its balance on the
-extracted route were made for these two, and run L meets both targets. Its
-top is routed to GDS and fails ``signoff`` on the hold of one bank input
-at FF alone.
+extracted route were made for these two, and run R meets both targets.
+Both levels of release 1.1 are routed to GDS and pass ``signoff``, also
+with ``--release``.
 
 Rebuilding the views
 --------------------
@@ -1235,8 +1255,9 @@ Each make stage is redone when the content of its inputs changes.
    * - ``make -k signoff``
      - both levels from the RTL to GDS, ECO stages included, ``signoff run``
        on both levels and then ``tests/run_checks.sh``, in some hours. The
-       top's ECO repairs hold at FF alone in two rounds first and then runs
-       at both corners.
+       top's ECO repairs hold at FF alone in two rounds, then runs at both
+       corners, and ends with a round at FF that repairs only a miss below
+       1 ps.
    * - ``make handoff``
      - every hand-off view in ``build/handoff/``, building whatever is
        missing first
