@@ -783,7 +783,9 @@ maximum delay of one period of their clock, without a hold check.
        lands.
    * - ``ring_rst_n`` alone
      - Mode and seed return to their reset values and the counter snapshot
-       to zero, and ``ring_out_valid`` is low from edge A + 3. Decoding and
+       to zero, and ``ring_out_valid`` is low from edge A + 3. A run of ring
+       words that goes on through the release is passed on unchanged to its
+       end (interface manual, Ring). Decoding and
        the host stream go on, and packets that start within 128 core cycles
        may take either setting.
 

@@ -388,7 +388,10 @@ word sampled at edge n is driven from edge n + 2.
 The node pairs the words of a run of consecutive valid words from its first
 word, so the first and second words form a frame, the third and fourth the
 next, and so on. A last word without a partner is passed on unchanged and is not a
-frame. Frames may therefore follow each other without a gap.
+frame. Frames may therefore follow each other without a gap. A run that was
+already running when the node left reset, whose first words the reset
+dropped, is passed on unchanged to its end, since the node cannot tell its
+frames: the node serves no frame of it, and no register changes.
 
 .. list-table::
    :header-rows: 1
@@ -540,13 +543,14 @@ Ring requests that meet
    * - ring reset asserted within a frame
      - the command word may leave marked done while the data word is
        dropped, and a write in that frame may be lost
-   * - frame whose first word is sampled at edge E + 2 or later, where E is
-       the first edge at which ``ring_rst_n`` is sampled high
+   * - frame of a run whose first word is sampled at edge E + 2 or later,
+       where E is the first edge at which ``ring_rst_n`` is sampled high
      - served like any other
-   * - frame whose command word is sampled before edge E + 2 and whose data
-       word is sampled at E + 2
-     - the command word is dropped, and the data word is taken as the first
-       word of a new run
+   * - run of valid words sampled at E + 1 and E + 2 and onwards, without an
+       idle cycle
+     - the words sampled before E + 2 are dropped, and every word from the
+       one sampled at E + 2 to the run's last is passed on unchanged; the
+       next run, after an idle cycle, is paired from its first word
 
 Requests that meet inside the block
 -----------------------------------
@@ -637,7 +641,9 @@ first edge at which it is sampled high again.
    * - ``ring_*``
      - ``ring_out_valid`` is low from edge A + 3. Words sampled at edge
        A + 1 or later are dropped. The ring logic runs from edge E + 3, and
-       the first word that it takes is the one sampled at E + 2.
+       the first word that it takes is the one sampled at E + 2. When the
+       word sampled at E + 1 is valid too, the run that goes on at E + 2 is
+       passed on unchanged to its end.
    * - registers
      - ``MODE`` and ``SEED`` return to their reset values and the counter
        snapshot to zero. The transfer carries the reset values to the core

@@ -453,7 +453,9 @@ in the ring domain, whose logic runs from edge E + 3 of ``ring_clk``.
        channel drops packet starts.
    * - ``ring_rst_n`` alone
      - Mode and seed return to their reset values, the counter snapshots to
-       zero, and ``ring_out_valid`` falls. Decoding goes on. The transfer
+       zero, and ``ring_out_valid`` falls. A run of ring words that goes on
+       through the release is passed on unchanged to its end (interface
+       manual, Ring). Decoding goes on. The transfer
        carries the reset values to the core side within 128 core cycles, and
        packets that start before then may take either setting.
 

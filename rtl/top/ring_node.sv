@@ -18,6 +18,7 @@ module ring_node (
   logic        node_valid;
   logic [31:0] node_data;
   logic        node_is_data;
+  logic        node_pass;
   logic        command;
   logic        served;
   logic        mapped;
@@ -48,6 +49,15 @@ module ring_node (
     end
   end
 
+  // A run that was already running when the node left reset is passed on
+  // unchanged until the input has been idle once, since the words that the
+  // reset dropped hide its framing. The flag follows the word entering the
+  // node register: set for a valid word sampled in reset, held through the
+  // rest of its run, and cleared by an idle cycle, in reset or not.
+  always_ff @(posedge clk) begin
+    node_pass <= in_valid && (reset || node_pass);
+  end
+
   clock_gate u_node_gate (
     .clk(clk),
     .enable(in_valid),
@@ -61,8 +71,8 @@ module ring_node (
   end
 
   // a valid word followed by a valid word is a frame's command, and the word
-  // after it is its data
-  assign command = node_valid && !node_is_data && in_valid;
+  // after it is its data, except in a run that is passed on unchanged
+  assign command = node_valid && !node_is_data && !node_pass && in_valid;
   assign served = command && node_data[15:8] == NODE_ADDRESS && !node_data[30];
   assign mapped = node_data[7:6] == 2'b00 && node_data[3:0] <= 4'd4;
 
