@@ -48,7 +48,7 @@ fi
 sources+=(tests/models/ICGx1_ASAP7_75t_L.sv tb/rsd_tb.sv)
 shopt -u nullglob
 
-if ! verilator --binary --timing -Wno-fatal --top-module rsd_tb -Mdir "$build/obj" -o rsd_tb \
+if ! verilator --binary --timing --assert -Wno-fatal --top-module rsd_tb -Mdir "$build/obj" -o rsd_tb \
      "${sources[@]}" > "$build/build.log" 2>&1; then
   grep -m 20 "%Error" "$build/build.log" || tail -n 20 "$build/build.log"
   echo "build failed, see $build/build.log"

@@ -64,4 +64,10 @@ module host_slice #(
     spare_data <= push_data;
   end
 
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && spare_valid && !out_free));
+    end
+  end
+
 endmodule

@@ -176,4 +176,10 @@ module word_assembler #(
   assign head_fail = slot_fail[head_slot];
   assign head_lost = slot_lost[head_slot];
 
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(word_load && word_valid && !write_turn));
+    end
+  end
+
 endmodule
