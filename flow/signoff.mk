@@ -28,10 +28,3 @@ signoff-levels: gds-channel views-channel gds-top
 
 signoff-checks: gds-channel gds-top
 	tests/run_checks.sh
-
-# Under make -j the top would otherwise start on the abstract of the placed
-# partition while the partition routes, and be signed off on that. For
-# sign-off its floorplan waits for the routed partition's views.
-ifneq ($(filter signoff signoff-top signoff-levels signoff-checks,$(MAKECMDGOALS)),)
-floorplan-top: views-channel
-endif

@@ -6,7 +6,8 @@ ABSTRACT_VIEWS = $(ABSTRACT)/rsd_channel.lef $(ABSTRACT)/rsd_channel_ss.lib $(AB
   $(ABSTRACT)/rsd_channel_ss.latency_ps $(ABSTRACT)/rsd_channel_ff.latency_ps
 
 # The abstract follows the newest database of the partition: placement
-# now, the routed block once there is one.
+# until the partition is routed (the views that CI times the synthesized
+# top against), the routed block after that.
 NEWEST_CHANNEL = $$(ls $(CHANNEL)/[0-9]_*.odb | sort | tail -n 1)
 ABSTRACT_INPUTS = $(NEWEST_CHANNEL) flow/top_abstract.tcl constraints/rsd_channel_views.sdc $(CHANNEL_SDC) flow/settings.tcl $(VIEWS)
 
@@ -26,7 +27,10 @@ abstract-channel-tt: place-channel
 	@$(STAGE) abstract-channel-tt "$(ABSTRACT)/rsd_channel_tt.lib $(ABSTRACT)/rsd_channel_tt.power_mw $(ABSTRACT)/rsd_channel_tt.latency_ps" "$(ABSTRACT_INPUTS)" \
 	  env LEVEL=rsd_channel CORNER=tt ABSTRACT_SOURCE=$(NEWEST_CHANNEL) $(OPENROAD) flow/top_abstract.tcl
 
-floorplan-top: synth-top abstract-channel
+# The top is built on the routed partition's views, whatever the goal:
+# views-channel routes the partition and writes its abstract and models
+# from the routed database before the top's floorplan reads them.
+floorplan-top: synth-top views-channel
 	@$(STAGE) floorplan-top "$(TOP)/2_1_floorplan.odb" \
 	  "$(TOP)/1_synth.v flow/top_floorplan.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  env LEVEL=rsd_top $(OPENROAD) flow/top_floorplan.tcl
@@ -95,11 +99,10 @@ final-top: eco-top
 	    env LEVEL=rsd_top CORNER=ss $(OPENROAD) flow/corner_report.tcl && \
 	    env LEVEL=rsd_top CORNER=ff $(OPENROAD) flow/corner_report.tcl'
 
-# The partition goes in as its routed GDS where there is one, and as its
-# abstract until then.
-gds-top: final-top
+# The partition goes in as its routed GDS.
+gds-top: final-top gds-channel
 	@$(STAGE) gds-top "$(TOP)/final.gds" \
-	  "$(TOP)/final.def flow/top_gds.py $(ABSTRACT)/rsd_channel.lef $(wildcard $(CHANNEL)/final.gds) $(VIEWS)" \
+	  "$(TOP)/final.def flow/top_gds.py $(ABSTRACT)/rsd_channel.lef $(CHANNEL)/final.gds $(VIEWS)" \
 	  klayout -zz -r flow/top_gds.py
 
 # floorplan and scan targets on the placed databases

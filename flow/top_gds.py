@@ -28,33 +28,30 @@ top = layout.cell("rsd_top")
 if top is None:
     sys.exit("gds: the DEF holds no cell rsd_top")
 
-# The partition is streamed as its own GDS once it is routed. Until then
-# it stays as the DEF reader drew its abstract: pins and obstructions.
-hardened = os.path.exists(partition_gds)
+# The partition is streamed as its own routed GDS, never as its abstract.
+if not os.path.exists(partition_gds):
+    sys.exit(f"gds: {partition_gds} is missing; the top is streamed only with the routed partition")
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index() or cell.name.startswith("VIA_"):
-        continue
-    if cell.name == partition and not hardened:
         continue
     cell.clear()
 
 # The partition's own via cells are renamed, because the DEF reader names
 # the top's vias alike with other shapes. Its standard cells are emptied,
 # since the kit's GDS fills them below, once.
-if hardened:
-    block = pya.Layout()
-    block.read(partition_gds)
-    if block.cell(partition) is None:
-        sys.exit(f"gds: {partition_gds} holds no cell {partition}")
-    for cell in block.each_cell():
-        if cell.name.startswith("VIA_"):
-            cell.name = f"{partition}_{cell.name}"
-        elif cell.name != partition:
-            cell.clear()
-    renamed = os.path.join(build, f"{partition}_renamed.gds")
-    block.write(renamed)
-    layout.read(renamed)
-    os.remove(renamed)
+block = pya.Layout()
+block.read(partition_gds)
+if block.cell(partition) is None:
+    sys.exit(f"gds: {partition_gds} holds no cell {partition}")
+for cell in block.each_cell():
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{partition}_{cell.name}"
+    elif cell.name != partition:
+        cell.clear()
+renamed = os.path.join(build, f"{partition}_renamed.gds")
+block.write(renamed)
+layout.read(renamed)
+os.remove(renamed)
 
 # The standard cells of every threshold that the views list.
 thresholds = sorted({match.group(1) for lef in lefs for match in [re.search(r"asap7sc7p5t_28_(\w+)_1x_", lef)] if match})
@@ -88,5 +85,5 @@ if faults:
 
 output = os.path.join(build, "final.gds")
 stream.write(output)
-source = "its routed GDS" if hardened else "its abstract (pins and obstructions)"
+source = "its routed GDS"
 print(f"gds: rsd_top with {len(thresholds)} cell libraries and {partition} as {source}, {stream.cells()} cells, written to {output}")
