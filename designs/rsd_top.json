@@ -81,6 +81,7 @@
       "+test=config",
       "+test=stalls",
       "+test=ring_reset",
+      "+test=ring_reset_train",
       "+test=core_reset",
       "+test=workload"
     ]

@@ -419,6 +419,10 @@ class Case:
         """A word driven while the ring is in reset."""
         self.ring_op(RING_WORDS, gap, (word, None), (None,), (0,))
 
+    def ring_passed(self, words, gap=0):
+        """Words in consecutive cycles that the node passes on unchanged and that change no register."""
+        self.ring_op(RING_WORDS, gap, words, words, [0xFFFFFFFF] * len(words))
+
     def wait_ring(self):
         self.op(OP_WAIT_RING, 0)
         self.time = max(self.time, math.ceil(self.ring_free + 4 * RING_CYCLE))
@@ -1002,6 +1006,65 @@ def ring_reset_run():
     return case
 
 
+def ring_reset_train_run():
+    """A ring reset released inside a train of frames without idle cycles. The frame whose
+    command the reset drops leaves its data word first in the run, so the run is passed on
+    unchanged to its end, and the next run, after one idle cycle, is served."""
+    case = Case("ring_reset_train", 101, 20000)
+    rng = case.rng
+
+    # registers away from their reset values
+    case.ring_write(0x10, 3 | rng.randrange(1 << 29) << 3, gap=1)
+    case.ring_write(0x31, 0x55 | rng.randrange(1 << 25) << 7)
+    case.ring_read(0x10)
+    case.ring_read(0x31)
+
+    # The bench stops checking the ring output once a reset is asserted, so the
+    # reads above get three idle cycles to leave first.
+    case.ring_reset_assert(gap=3)
+
+    # reads for the node while in reset
+    for address in (0x00, 0x01, 0x10, 0x11):
+        case.ring_ignored(case.command(0, address))
+        case.ring_ignored(rng.randrange(1 << 32))
+    case.ring_reset_release(gap=0)
+
+    # The train goes on from E + 1. Each data word looks like a frame for the
+    # node, so that pairing it with the next command would serve it.
+    train = [
+        (0x00004200, 0x84874231),
+        (0x00004210, 0x00000000),
+        (case.command(1, 0x21), case.command(1, 0x10)),
+        (case.command(0, 0x11), case.command(0, 0x21)),
+        (case.command(1, 0x20), case.command(1, 0x01)),
+        (case.command(0, 0x30), case.command(0, 0x00)),
+        (case.command(1, 0x11), case.command(1, 0x30)),
+        (case.command(0, 0x21), case.command(1, 0x31)),
+    ]
+    words = [word for frame in train for word in frame]
+    case.ring_ignored(words[0])
+    case.ring_passed(words[1:2])
+    for index in range(2, len(words), 2):
+        case.ring_passed(words[index:index + 2])
+    case.summary.append("ring reset released inside a train of %d frames, E the first edge with ring_rst_n "
+                        "sampled high" % len(train))
+    case.summary.append("word sampled at E + 1: %08x, dropped" % words[0])
+    for index in range(1, len(words)):
+        case.summary.append("word sampled at E + %d: %08x, passed on unchanged" % (index + 1, words[index]))
+
+    # next run, after one idle cycle
+    for chan in range(4):
+        case.ring_read(chan * 16, gap=1 if chan == 0 else 0)
+        case.ring_read(chan * 16 + 1)
+    case.ring_write(0x21, 0x2A | rng.randrange(1 << 25) << 7)
+    case.ring_read(0x21)
+    case.summary.append("next run from E + %d: MODE and SEED of channels 0 to 3 read at their reset values, "
+                        "SEED of channel 2 written and read" % (len(words) + 2))
+    case.wait_ring()
+    case.finish()
+    return case
+
+
 def core_reset_run():
     case = Case("core_reset", 71, 60000)
     rng = case.rng
@@ -1179,6 +1242,7 @@ RUNS = {
     "config": config_run,
     "stalls": stalls_run,
     "ring_reset": ring_reset_run,
+    "ring_reset_train": ring_reset_train_run,
     "core_reset": core_reset_run,
     "workload": workload_run,
     "counters": counter_run,

@@ -12,6 +12,7 @@ runs=(
   "+test=config"
   "+test=stalls"
   "+test=ring_reset"
+  "+test=ring_reset_train"
   "+test=core_reset"
   "+test=workload"
 )
