@@ -291,7 +291,19 @@ among all 224 bytes, parity included. A failed codeword has
 for a failed codeword. Outside beats every ``dec_*`` output is low.
 
 The last beat of a codeword leaves at most 24 + 224/P cycles (80 at P = 4)
-after the cycle in which its last byte entered the RS decoder.
+after the cycle in which its last byte entered the RS decoder. The RTL
+gives 22 + 224/P cycles, 78 at P = 4.
+
+Ahead of the RS decoder the front end adds a delay that is fixed for each
+packet. A codeword's last byte enters the RS decoder 284 cycles after the
+cycle in which the chip that carries its last code bit is on ``eq_data``
+when the packet's first chip is sampled at edge E + 4 + 2k, and 285 cycles
+after it when the first chip is sampled at E + 5 + 2k. Here E + 4 is the
+edge at which the channels' logic leaves the last core reset (see Resets)
+and k is a whole number. With an inner code, the last code bit is the last
+parity bit of the inner codeword that carries the codeword's last byte. At
+P = 4 the last beat therefore leaves 362 or 363 cycles after the cycle of
+that chip.
 
 Host stream
 -----------
@@ -315,6 +327,12 @@ Channels holding a complete codeword are served in round-robin order,
 starting with the channel after the one served last. After a core reset,
 channel 0 is first in that order. A codeword is complete once its last word
 has been written into its channel's output bank.
+
+Once a codeword is complete and no other codeword is being sent (the last
+word of the one before has been transferred, or none has been sent since the
+core reset), the first word of the next codeword is valid within 64 cycles.
+Between two words of a codeword, ``host_valid`` is low for at most 64
+cycles.
 
 Output banks and drops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -475,10 +493,12 @@ error bit.
 
 The counters count in the core domain, wrap at 16 bits and are cleared by a
 core reset. They count every codeword that reaches the top, delivered or
-dropped. ``CORRECTED`` adds each codeword's ``dec_corrected``, ``FAILED``
-adds one for each failed codeword and ``DROPPED`` one for each dropped
-codeword. A ring read returns the counter snapshot described below, not the
-live count.
+dropped. A codeword is counted before its first word is valid on the host
+port, and a dropped codeword before the first word of its channel's next
+delivered codeword. ``CORRECTED`` adds each codeword's ``dec_corrected``,
+``FAILED`` adds one for each failed codeword and ``DROPPED`` one for each
+dropped codeword. A ring read returns the counter snapshot described below,
+not the live count.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -493,6 +513,11 @@ transfer or in the next. One ``cfg_valid`` serves all four channels. It rises
 with the first transfer that lands after a core reset, at most 128 core
 cycles after the channels' logic leaves reset, provided that ``ring_clk``
 runs at 10 ns and the ring domain is out of reset.
+
+A packet that starts 128 core cycles or more after the data word of a
+write to its channel's ``MODE`` or ``SEED`` was sampled on ``ring_in_data``
+takes the new value, provided that ``ring_clk`` runs at 10 ns and neither
+domain is reset meanwhile.
 
 Counter snapshot
 ~~~~~~~~~~~~~~~~
@@ -626,8 +651,8 @@ first edge at which it is sampled high again.
        dropped.
    * - ``host_*``
      - ``host_valid`` is low, and ``host_data`` and the flags are zero, from
-       edge A + 3. Words transferred before A + 3 are valid. Packets in
-       flight are lost, and ``host_ready`` is ignored until E + 3.
+       edge A + 3. Words transferred at edge A + 3 or earlier are valid.
+       Packets in flight are lost, and ``host_ready`` is ignored until E + 3.
    * - ``ring_*``
      - Not affected. ``MODE`` and ``SEED`` keep their values and the core
        side gets them back with the first transfer after the reset. Counter

@@ -43,6 +43,10 @@ P may be 2 or 4. P = 3 divides neither 224 nor the 4-byte delay-buffer word,
 and P above 4 needs more than one delay-buffer word per cycle, which one
 256x32 macro cannot give.
 
+In ``func`` the core clock runs at 1136 ps alone, and the crossing figures
+of the interface manual are given for that period with ``ring_clk`` at
+10 ns.
+
 Channel input
 -------------
 
@@ -123,8 +127,8 @@ Inner codes
 ~~~~~~~~~~~
 
 ``mode[2:1]`` selects the inner code. Each inner codeword holds 8 data bits
-d0 to d7, first in time, followed by its parity bits. Parity bit j is the
-exclusive OR of the data bits whose column has bit j set.
+d0 to d7, first in time, followed by its parity bits, parity bit 0 first.
+Parity bit j is the exclusive OR of the data bits whose column has bit j set.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +158,11 @@ The column of parity bit j is 2^j. The (9,8) decoder, when the hard decisions
 fail the parity, inverts the least reliable of the nine bits (smallest
 magnitude, lowest index on a tie). The Hamming decoders take the syndrome s
 of the hard decisions. If s is zero the word is kept. If s equals the column
-of one bit, that bit is inverted. Otherwise the least reliable bit m is
-inverted and s is replaced by s XOR column(m); if that equals the column of a
-bit other than m, that bit is inverted as well, and if not, the word is kept
-as received. Decoded bits form bytes least significant bit first.
+of one bit, that bit is inverted. Otherwise the least reliable of the n
+bits of the (n,8) codeword, the earliest on a tie, is inverted as m and s
+is replaced by s XOR column(m); if that equals the column of a bit other
+than m, that bit is inverted as well, and if not, the word is kept as
+received. Decoded bits form bytes least significant bit first.
 
 Per block the data chips carry 392 code bits in BPSK and 784 in QPSK. With
 inner code (n,8) a block carries 392 x 8 / n or 784 x 8 / n data bits. Inner
@@ -184,7 +189,8 @@ locator's roots among the 224 positions differs from L. The data bytes leave
 while the search is still running, so a failure is known only on the last
 beat. A failed codeword is flagged, and its data bytes are as received,
 except that when L is at most 8 each data position at which the locator has
-a root carries the Forney error value as well.
+a root carries the Forney error value as well. Where the locator's
+derivative is zero at such a root, the byte is left as received.
 
 The key equation is solved by an inversion-free form of the Berlekamp-Massey
 algorithm (Assessment of VLSI and embedded software Reed-Solomon decoders,
@@ -273,7 +279,9 @@ dropped whole. After a core reset a channel takes no chip until it has seen
 ``eq_valid`` low, so a packet interrupted by the reset is dropped whole.
 ``cfg_mode`` and ``cfg_seed`` are sampled at the packet's first chip and
 travel with its blocks in a tag queue and through the pipeline, so that a
-configuration change never reaches a packet in flight.
+configuration change never reaches a packet in flight. How soon a ring write
+reaches the packets that start after it is given in the interface manual
+(Configuration transfer).
 
 Phase tracking
 ~~~~~~~~~~~~~~
@@ -340,7 +348,9 @@ P = 4. The budget is 2 (syndromes) + 17 (load and 16 iterations) + 224/P
 (search) + 4 (Forney, correction and output register) = 23 + 224/P, so the
 last data byte leaves after the search has covered the parity positions and
 the codeword's failure flag is known. An assertion in the RS decoder holds
-the bound in every simulation.
+the bound in every simulation. The front end's delay ahead of the RS
+decoder, which adds to this at the ports, is given in the interface manual
+(Decoded output).
 
 At the highest input rate (pi/2-QPSK with no inner code) a block carries 98
 bytes, so a codeword arrives at most every 585 cycles and each RS stage
@@ -358,13 +368,15 @@ descrambler and a word assembler that packs eight bytes per 64-bit word,
 least significant byte first. A codeword is 26 words. Each channel has an
 output bank of 128 words, four codeword slots of 32 words. When a codeword's
 first beat arrives on ``dec_*`` and all four slots of its channel are taken,
-the whole codeword is dropped and counted. A slot is freed when the read of
+the whole codeword is dropped and counted. When a codeword is counted is
+given in the interface manual (Registers). A slot is freed when the read of
 its last word is issued.
 
 ``host_reassembly`` serves the channels that hold a complete codeword in
 round-robin order, starting after the channel served last. The 26 words of a
 codeword are sent in order, with no word of another codeword between them,
-through a registered valid/ready slice.
+through a registered valid/ready slice. The longest waits for a word at the
+host port are given in the interface manual (Host stream).
 
 Packet marks survive drops. A codeword that carried the first mark passes it
 on, when it is dropped, to the channel's next delivered codeword. The first
