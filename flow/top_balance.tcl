@@ -56,14 +56,8 @@ foreach corner {ss ff} {
 }
 read_constraints
 lassign [state "routed"] low high register_low register_high
-set partitions_early {}
 set ss [lindex [measure ss] end]
 set ff [lindex [measure ff] end]
-dict for {inst figures} $ss {
-  if {[lindex $figures 1] < -40.0 && [lindex [dict get $ff $inst] 1] < -13.0} {
-    lappend partitions_early $inst
-  }
-}
 # A pass that finds the targets met with room routes nothing: the spread
 # within 55 ps and every partition from 43 ps to 1 ps before the top's mean
 # at both corners.
@@ -84,6 +78,42 @@ if {$inside && $register_high - $register_low <= 55.0} {
 
 set start [clock seconds]
 eco_begin
+
+# The leaves are padded only where the spread exceeds 55 ps, 5 ps inside
+# the specification's 60 ps: in trial I the ECO and the final extraction
+# moved the spread by 0.1 ps. Padding raises the top's mean and so moves
+# every partition earlier against it: in run J the second pass padded 88
+# leaves at a spread of 47.3 ps, which raised the mean by 8.8 ps and took
+# u_channel3 from 39.0 to 47.7 ps before it, out of its window, and in
+# run K the second pass padded 123 leaves at a spread of 51.7 ps.
+if {$register_high - $register_low > 55.0} {
+  set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
+} else {
+  say [format "spread %.1f ps is within 55 ps: the leaves stay as they are" [expr {$register_high - $register_low}]]
+  set added 0
+}
+
+# The partitions are judged against the top's mean after the padding: in
+# run S the first pass took the delay buffers out of two partitions that
+# were 1.5 to 1.9 ps after the mean at FF, while its padding raised the
+# mean by 21.6 ps at SS, and three partitions ended 48.7 to 60.3 ps before
+# it. The offsets are therefore read again on the padded netlist before
+# any partition is judged.
+if {$added} {
+  set ss [lindex [measure ss] end]
+  set ff [lindex [measure ff] end]
+  foreach corner {ss ff} {
+    dict for {inst figures} [set $corner] {
+      say [format "  %s %s: registers %+.1f ps from the top's mean once padded" $corner $inst [lindex $figures 1]]
+    }
+  }
+}
+set partitions_early {}
+dict for {inst figures} $ss {
+  if {[lindex $figures 1] < -40.0 && [lindex [dict get $ff $inst] 1] < -13.0} {
+    lappend partitions_early $inst
+  }
+}
 
 # A partition after the top's mean at either corner gives back the last
 # delay buffer that the clock stage put at its pin, since padding can only
@@ -108,19 +138,6 @@ dict for {inst figures} $ss {
   }
   say "$inst: its clock delay buffer $driver_name taken out"
   incr released
-}
-# The leaves are padded only where the spread exceeds 55 ps, 5 ps inside
-# the specification's 60 ps: in trial I the ECO and the final extraction
-# moved the spread by 0.1 ps. Padding raises the top's mean and so moves
-# every partition earlier against it: in run J the second pass padded 88
-# leaves at a spread of 47.3 ps, which raised the mean by 8.8 ps and took
-# u_channel3 from 39.0 to 47.7 ps before it, out of its window, and in
-# run K the second pass padded 123 leaves at a spread of 51.7 ps.
-if {$register_high - $register_low > 55.0} {
-  set added [balance_leaves ss $high $tolerance $step BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L clock_pad_$output $bank_lead nearest]
-} else {
-  say [format "spread %.1f ps is within 55 ps: the leaves stay as they are" [expr {$register_high - $register_low}]]
-  set added 0
 }
 foreach inst $partitions_early {
   clock_pad clock_pad_${output}_$inst [list [[$block findInst $inst] findITerm core_clk]] 1 BUFx2_ASAP7_75t_L
