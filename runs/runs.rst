@@ -350,5 +350,25 @@ memories.
      - 0
      - 1,578
      - ``f7dcb7d`` (release 1.1)
+   * - `partition, run S <rsd_top-ring-reset.rst>`_
+     - ``rsd_channel``
+     - GDS from a clean checkout, SIGNOFF PASS
+     - +107.4
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 3,503
+     - ``cbc3057``
+   * - `top, run S <rsd_top-ring-reset.rst>`_
+     - ``rsd_top``
+     - detailed route; route-stage balance failed (222 violations)
+     - +21.3 at global route
+     - 0
+     - +10.3 at global route
+     - 0
+     - 0 after the route
+     -
+     - ``cbc3057``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

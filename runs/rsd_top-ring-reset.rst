@@ -1,0 +1,140 @@
+The ring node after a ring reset: run S
+=======================================
+
+The ring node paired the words of a run from the first word that it took
+after a ring reset, whether or not the run had begun before. A ring reset
+released inside a gapless train of frames dropped the command word sampled
+at E + 1 and took its data word, sampled at E + 2, as a command. Every
+later frame of the train was then paired with the wrong partner until the
+first idle cycle, and a data word that looked like a frame for ``8'h42``
+was served. In the field's case a read's data word ``32'h8487_4231`` was
+served as a write of ``SEED`` of channel 3, with the next command word as
+its data, and ``SEED`` became ``7'h10``.
+
+The node now keeps a pass flag beside its node register (``9c774df``). It
+is set for a valid word sampled in reset, held through the rest of that
+run and cleared by an idle cycle, in reset or not, and a word of such a run
+is never taken as a command. The run leaves unchanged to its end, and the
+next run is paired from its first word. This is one flip-flop more in the
+ring domain. The partition's RTL is unchanged.
+
+The same change restored the host slice's and the word assembler's
+assertions (``106d569``), made every target that builds the top's layout
+wait for the routed partition's views (``599279e``), and added the bench
+run ``ring_reset_train`` (``cbc3057``).
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL before ``9c774df``
+     - RTL of ``cbc3057``
+   * - ``tests/run_bench.sh +test=ring_reset_train``
+     - BENCH FAIL, 12 errors, the first at ring cycle 31: expected
+       ``84874231``, seen ``c4874231``; the reads after the idle cycle
+       return ``SEED`` 30 (channel 0), ``MODE`` 1 (channels 1 and 3) and
+       ``SEED`` 10 (channel 3)
+     - BENCH PASS, 43 ring words checked
+   * - ``tests/run_bench.sh``, nine runs, built with ``--assert``
+     - not run
+     - 9 passed, 0 failed; neither restored assertion fires
+   * - the ``counters`` run with ``--assert``
+     - not run
+     - BENCH PASS
+   * - ``scripts/reset_xcheck.sh``
+     - not run
+     - PASS, 3,075 core cycles and 342 ring cycles, 0 unknown
+   * - ``scripts/prechange_compare.sh``
+     - not run
+     - PASS, 0 of 14 items differ
+   * - ``bash .ci/run``, clean clone, empty ``HOME``
+     - not run
+     - 15 passed, 0 failed in 942 s (run niced beside run S's partition)
+
+Before ``106d569`` the top bench was built without ``--assert``, so no
+immediate assertion was compiled in. A copy of the RTL with the slice's
+assertion inverted stopped the ``stalls`` run at 1.702 us, which shows
+the assertions live in the bench as it is now built.
+
+Run S
+-----
+
+Run S began from an empty ``build/`` in a clean clone. The partition's
+stages ran first as ``make -k -j2 views-channel`` at ``8864ea0``, whose
+partition RTL and flow scripts are those of ``cbc3057``, and ``make -k -j2
+signoff`` followed at ``cbc3057`` once they had ended, at 01:08. CI ran
+beside the partition's route for 15 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - partition, synthesis to GDS and views
+     - 1 h 38 min (route 4,387 s)
+     - ``signoff run`` PASS, 29 passed: setup +107.4 ps, hold +8.8 ps at
+       FF, 3,503.2 um2 of cells, 26.85 mW, the figures of run R
+   * - top synthesis
+     - 17 s
+     - 6,742 cells (6,720 in run R)
+   * - top floorplan to global route
+     - 23 min
+     - setup +21.3 ps, hold +10.3 ps on estimated wires; 2,636 hold
+       buffers
+   * - top detailed route
+     - 1,717 s
+     - 0 violations
+   * - route-stage balance, first pass
+     - 1,885 s
+     - spread 60.7 to 52.6 ps; delay buffers of ``u_channel1`` and
+       ``u_channel2`` taken out; 377 nets routed again, 0 violations
+   * - route-stage balance, second pass
+     - 2,870 s of route
+     - stopped: 222 violations left (below)
+
+The balance's first pass measured the routed top as follows, and moved
+the partitions out of their window of 45 ps to 0 ps before the top's mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Routed, SS; FF (ps)
+     - After the first pass, SS; FF (ps)
+   * - ``u_channel0``
+     - -17.8; -1.2
+     - -39.1; -12.8
+   * - ``u_channel1``
+     - -14.3; +1.9
+     - -57.6; -22.9
+   * - ``u_channel2``
+     - -17.1; +1.5
+     - -60.3; -23.3
+   * - ``u_channel3``
+     - -27.3; -8.2
+     - -48.7; -19.9
+
+``u_channel1`` and ``u_channel2`` were 1.9 and 1.5 ps after the top's mean
+at FF, so the pass gave back their delay buffers, about 29 ps each at SS.
+The spread of 60.7 ps was over 55 ps, so the same pass padded the leaves,
+which raised the top's mean from 489.0 to 510.6 ps at SS. Both moves took
+the partitions earlier, and the second pass put a ``BUFx2`` at three
+partition pins. Its incremental route met DRT-1231 at
+``counters[111]_reg/SE``, took that net's wires off and routed again, and
+ended after 2,870 s with 222 violations (215 metal spacing, most on M1
+between clock nets of the top's leaves and the supply rails or the first
+pass's padding cells, 6 rechecks and one short). The route's first
+iteration already counted 224 of them, before any net was routed, so they
+lie in wires that the second pass did not touch. Where they come from is
+not known yet.
+
+``b6097ff`` changes the balance so that a pass pads first, reads the
+partitions' offsets again on the padded netlist, and only then decides
+which partition gives back a delay buffer and which gets one. On run S's
+routed figures the mean rises by 21.6 ps at SS and 11.6 ps at FF, so both
+delay buffers stay (about -10 ps at FF) and ``u_channel3`` alone gets a
+``BUFx2`` (about -49 ps at SS before it).

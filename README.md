@@ -28,15 +28,45 @@ checks ended 4 h 53 min after the start. `signoff run --release` ran at
 both levels on the same build
 (`build/signoff/release-rsd_channel/`, `build/signoff/release-rsd_top/`)
 and `make handoff` wrote the views. The testbench and its cases are those
-of the lock, unchanged. Commits after `f7dcb7d` change the records, the
-documents, the pending list and `scripts/hold_recover.tcl`, which no
-stage of the flow reads.
+of the lock, unchanged.
 
 The clock targets of the specification are measured by `scripts/targets.sh`
 in `tests/run_checks.sh`, since `signoff` does not judge them. The history
 of the earlier sign-offs is in `runs/sign-off-history.rst`, and the clock
 work of 1.1, with runs J to L and R and trials M to Q, in
 `runs/rsd_top-clock-1.1.rst`.
+
+## After release 1.1
+
+The RTL after `f7dcb7d` changes the top alone, and its layout is not
+signed off yet.
+
+- The ring node passes on unchanged a run of ring words that was running
+  when it left reset, until an idle cycle (`9c774df`). It had taken the
+  first word after the reset as a command, so a reset released inside a
+  gapless train of frames served data words as frames and changed `MODE`
+  and `SEED` without a write. The interface manual, section Ring, gives
+  the rule.
+- The host slice's and the word assembler's assertions are back, and the
+  top bench is built with `--assert` (`106d569`).
+- Every target that builds the top's layout, GDS or hand-off views builds
+  it on the routed partition's views (`599279e`).
+- The bench run `ring_reset_train` covers the first item (`cbc3057`).
+- The route-stage balance judges the partitions against the top's mean
+  after its padding (`b6097ff`), after run S's balance failed.
+
+| Check | Result | Run, commit |
+|---|---|---|
+| `ring_reset_train` | BENCH PASS; BENCH FAIL with 12 errors on the RTL of `8864ea0` | `tests/run_bench.sh`, `cbc3057` |
+| top bench, nine runs and `counters`, with `--assert` | all pass, no assertion fires | `tests/run_bench.sh`, `cbc3057` |
+| four-state reset check, pre-change comparison | PASS, PASS | `scripts/reset_xcheck.sh`, `scripts/prechange_compare.sh`, `106d569` |
+| CI (`make test`) | 15 passed, 0 failed in 942 s, with an empty `HOME` | `bash .ci/run` in a clean clone of `cbc3057`, niced beside run S |
+| partition layout | `signoff run` PASS, 29 passed, the figures of run R | run S, `cbc3057` |
+| top synthesis | 6,742 cells (6,720 in release 1.1) | run S, `cbc3057` |
+| top layout | routed with 0 violations; the route-stage balance failed in its second pass with 222 violations left | run S, `cbc3057` |
+
+Run S and the balance failure are in `runs/rsd_top-ring-reset.rst`. The
+figures below are release 1.1's, whose ring node is the earlier one.
 
 ## Release 1.0 against 1.1
 
@@ -96,10 +126,19 @@ Every figure is run R's, `make -k -j2 signoff` from a clean clone of
 | Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | run R, `signoff run` |
 | Power | | partition 26.9 mW, top with four partitions 139.5 mW at TT on the workload (estimates: the memories have a typical view alone) | run R, `signoff run` |
 | Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | 96.7% of mutants at both levels (control 100% partition, 90% top); 100% of lines and branches | run R, `signoff run` |
-| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 535 s on 15 cores, with an empty `HOME` | `bash .ci/run` in a clean clone of `f8a50dd` |
+| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 535 s on 15 cores, with an empty `HOME`; 942 s for `cbc3057` beside a layout run | `bash .ci/run` in a clean clone of `f8a50dd`, and of `cbc3057` |
 
 ## What is open
 
+- The layout of the RTL after release 1.1 is not signed off. Run S
+  (`cbc3057`) signed off the partition and routed the top, and the
+  route-stage balance stopped in its second pass: it had put a buffer at
+  three partition pins, and its incremental route left 222 violations,
+  224 of which the router counted before routing anything. Their cause is
+  not known. `b6097ff` keeps the first pass from driving the partitions
+  out of their window, so that the second pass should not have to
+  buffer them, but it has not yet run to GDS. The integration notes
+  describe release 1.1's layout.
 - Hold buffers: 2,178 at the top in run R against an aim below 700
   (2,173 in 1.0). The designed trunk, the route-stage balance and the ECO
   did not reduce them. `scripts/hold_census.tcl` on trial N's final top
@@ -123,6 +162,23 @@ Every figure is run R's, `make -k -j2 signoff` from a clean clone of
   nets in 1,745 s in run R's second ECO round).
 - A `BUFx2` at a partition's pin moved its registers by about 29 ps at SS
   in trial M and runs L and R, where the balance rule assumes 20 ps.
+- `func` is specified at 1136 ps alone. A slower core clock was not
+  shown safe: after a minimum-length ring reset just after a transfer
+  load, the ring side can reload the configuration transfer register less
+  than two core cycles before the core side captures it, so a channel could
+  take a garbled mode or seed. By analysis this needs a core period above
+  about 6.7 ns, and a crossing bench outside the tree saw it from 7.9 ns
+  in a sweep from 1136 ps to 10 ns.
+- The specification's RS latency budget adds up to 23 + 224/P cycles, one
+  more than the 22 + 224/P that the RTL takes and the interface manual
+  gives. Both lie within the 24 + 224/P bound.
+- The bench's `core_reset` run passes at 1136 ps only. At 2.0 and 7.77 ns
+  a configuration transfer lands at E + 3, so a packet that starts at
+  E + 4 is decoded where the case expects it dropped, which the interface
+  manual allows.
+- The bench drives an idle ring cycle with each reset assertion and
+  release, so `ring_reset_train` is gapless from E + 1 only, and ring
+  words that leave between a reset assertion and A + 3 are not checked.
 - Mutant survivors: bit 14 of the top's counter snapshot needs 16,384
   events, which only the `counters` run gives (150 s; CI runs it, `signoff`
   does not, so its mutant check still counts the survivor). The other
@@ -154,7 +210,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`:
 | `scripts/clock_breakdown.tcl` | the top's clock broken down by gate and leaf, at SS, on any routed or placed database |
 | `scripts/hold_recover.tcl` | takes out the top's hold buffers that the final clocks do not need and routes the changed nets (`HOLD_STEP=choose`, then `remove` in a session of its own); not a stage of the flow |
 | `scripts/hold_census.tcl` | the top's hold buffers counted by the pin that they serve and the slack through them, and, in a second session, how many the final clocks need at 5 ps (`HOLD_STEP=census` or `estimate`) |
-| `tests/run_bench.sh`, `tests/run_rs_bench.sh` | the top-level bench `rsd_tb` and the RS decoder bench |
+| `tests/run_bench.sh`, `tests/run_rs_bench.sh` | the top-level bench `rsd_tb`, built with its assertions on, and the RS decoder bench |
 | `make place-channel`, `make route-top`, `make gds-top` | the flow up to a stage; each stage is redone when the content of its inputs changes |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 model/make_cases.py` | writes the bench cases in `tests/cases/` |
