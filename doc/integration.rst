@@ -20,10 +20,10 @@ The RTL after release 1.1 changes the top alone. Its ring node passes on
 unchanged a run of ring words that was running when it left reset (interface
 manual, Ring), which adds one flip-flop to the ring domain, and the top's own
 logic synthesizes to 6,742 cells in place of 6,720. The partition is
-unchanged. The layout of this RTL is not signed off: run S (commit
-``cbc3057``) routed the partition to the figures of run R and stopped in the
-top's route-stage balance (run record *The ring node after a ring reset: run
-S*). The figures of the top's layout, views and checks below are those of
+unchanged. The layout of this RTL is not signed off. Run S (commits
+``cbc3057`` and ``b6097ff``) routed the partition to the figures of run R,
+routed the top and stopped in the top's ECO, before its GDS (run record *The
+ring node after a ring reset: run S*). The figures of the top's layout, views and checks below are those of
 release 1.1, whose ring node is the earlier one.
 
 Run R is ``make -k -j2 signoff`` from a clean clone of commit ``f7dcb7d``

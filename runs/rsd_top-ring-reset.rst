@@ -66,7 +66,11 @@ Run S began from an empty ``build/`` in a clean clone. The partition's
 stages ran first as ``make -k -j2 views-channel`` at ``8864ea0``, whose
 partition RTL and flow scripts are those of ``cbc3057``, and ``make -k -j2
 signoff`` followed at ``cbc3057`` once they had ended, at 01:08. CI ran
-beside the partition's route for 15 minutes.
+beside the partition's route for 15 minutes. The partition's two sign-off
+runs were started by hand (``-j 4`` and ``-j 3``, to
+``build/signoff/rsd_channel/`` and ``build/signoff/release-rsd_channel/``)
+while the top was in its balance, once the partition's views were
+written.
 
 .. list-table::
    :header-rows: 1
@@ -76,8 +80,9 @@ beside the partition's route for 15 minutes.
      - Result
    * - partition, synthesis to GDS and views
      - 1 h 38 min (route 4,387 s)
-     - ``signoff run`` PASS, 29 passed: setup +107.4 ps, hold +8.8 ps at
-       FF, 3,503.2 um2 of cells, 26.85 mW, the figures of run R
+     - ``signoff run`` PASS, 29 passed, and ``--release`` PASS, 29
+       passed: setup +107.4 ps, hold +8.8 ps at FF, 3,503.2 um2 of cells,
+       26.85 mW, the figures of run R
    * - top synthesis
      - 17 s
      - 6,742 cells (6,720 in run R)
@@ -132,9 +137,78 @@ iteration already counted 224 of them, before any net was routed, so they
 lie in wires that the second pass did not touch. Where they come from is
 not known yet.
 
+``signoff``'s own drc check was not run on these databases. OpenROAD's
+``drt::check_drc`` alone, run on the saved databases, reports 105 markers
+on the first pass's output and 79 on the output of the top's detailed
+route, which the router left with none and which runs before this one
+carried to a clean sign-off. It marks other rules (end-of-line keep-out,
+corner spacing) than the second pass's route did, so it does not tell
+where the 222 came from.
+
 ``b6097ff`` changes the balance so that a pass pads first, reads the
 partitions' offsets again on the padded netlist, and only then decides
-which partition gives back a delay buffer and which gets one. On run S's
-routed figures the mean rises by 21.6 ps at SS and 11.6 ps at FF, so both
-delay buffers stay (about -10 ps at FF) and ``u_channel3`` alone gets a
-``BUFx2`` (about -49 ps at SS before it).
+which partition gives back a delay buffer and which gets one. ``make -k
+-j2 signoff`` at ``b6097ff`` in the same build redid the balance from the
+routed top, since its script had changed, and kept every earlier stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Routed, SS; FF (ps)
+     - Once padded, read on the padded netlist, SS; FF (ps)
+     - After the first pass, routed and extracted, SS; FF (ps)
+   * - ``u_channel0``
+     - -17.8; -1.2
+     - -37.3; -12.0
+     - -39.2; -12.9
+   * - ``u_channel1``
+     - -14.3; +1.9
+     - -33.8; -8.9
+     - -35.8; -9.9
+   * - ``u_channel2``
+     - -17.1; +1.5
+     - -36.6; -9.4
+     - -38.5; -10.3
+   * - ``u_channel3``
+     - -27.3; -8.2
+     - -46.8; -19.0, so a ``BUFx2`` at its pin
+     - -20.2; -4.8
+
+The first pass padded the leaves with 209 buffers and ``u_channel3``'s pin
+with one, kept both delay buffers, and routed 377 nets again in 1,659 s
+with no violation left. The spread came to 52.4 ps (471.7 to 524.1 ps at
+SS, mean 510.6 ps), and the second pass found every target met and routed
+nothing. The stage took 1,882 s, against 4,896 s for the failed one.
+
+The ECO's first round at FF then read hold at -8.0 ps before repair
+(setup +267.7 ps at FF) and repaired 73 endpoints, with no buffer at a
+pin. Its incremental route of 149 nets met DRT-1231 on
+``counters[111]_reg/SE``, the same pin as the failed balance, took net
+``net1822``'s wires off and routed again in the same session. That second
+attempt held at 244 violations for its last 60 iterations and the stage
+stopped after 3,254 s. The make ended there, at 04:50, before the top's
+GDS, so ``signoff`` did not run on the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route with DRT-1231
+     - First attempt, violations when it stopped
+     - Second attempt, in the same session
+   * - balance, second pass (``cbc3057``)
+     - 222, after two iterations
+     - 446 at its first iteration, then 222 from the fourth to the end
+   * - ECO, first round (``b6097ff``)
+     - 244, after two iterations
+     - 1,594 at its first iteration, then 244 to the end
+
+Both times the second attempt ends on exactly the count that the first
+had reached when it stopped. This points at the router keeping the stopped
+attempt's routes when it runs again in the same OpenROAD session, so that
+the retry in ``flow/eco_route.tcl`` cannot mend them. It is not proven:
+the next step is to route the retry in a session of its own, from the
+database with the pin's net unrouted. Earlier runs (run R among them) met
+no DRT-1231 in these stages, so the retry had not been exercised to its
+end before.
+

@@ -370,5 +370,15 @@ memories.
      - 0 after the route
      -
      - ``cbc3057``
+   * - `top, run S continued <rsd_top-ring-reset.rst>`_
+     - ``rsd_top``
+     - balance passed; ECO's first round failed (244 violations)
+     - +267.7 at FF before the ECO
+     - 0
+     - -8.0 at FF before the ECO
+     - 0
+     - 244 after the ECO's route
+     -
+     - ``b6097ff``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

@@ -53,7 +53,7 @@ signed off yet.
   it on the routed partition's views (`599279e`).
 - The bench run `ring_reset_train` covers the first item (`cbc3057`).
 - The route-stage balance judges the partitions against the top's mean
-  after its padding (`b6097ff`), after run S's balance failed.
+  after its padding (`b6097ff`).
 
 | Check | Result | Run, commit |
 |---|---|---|
@@ -61,9 +61,10 @@ signed off yet.
 | top bench, nine runs and `counters`, with `--assert` | all pass, no assertion fires | `tests/run_bench.sh`, `cbc3057` |
 | four-state reset check, pre-change comparison | PASS, PASS | `scripts/reset_xcheck.sh`, `scripts/prechange_compare.sh`, `106d569` |
 | CI (`make test`) | 15 passed, 0 failed in 942 s, with an empty `HOME` | `bash .ci/run` in a clean clone of `cbc3057`, niced beside run S |
-| partition layout | `signoff run` PASS, 29 passed, the figures of run R | run S, `cbc3057` |
+| partition layout | `signoff run` PASS, 29 passed, and `--release` PASS, 29 passed; the figures of run R | run S, `cbc3057` |
 | top synthesis | 6,742 cells (6,720 in release 1.1) | run S, `cbc3057` |
 | top layout | routed with 0 violations; the route-stage balance failed in its second pass with 222 violations left | run S, `cbc3057` |
+| top layout, continued | balance: spread 52.4 ps, partitions 39.2 to 20.2 ps before the top's mean at SS and 12.9 to 4.8 ps at FF, no second pass; the ECO's first round failed its route with 244 violations left; no GDS, no top sign-off | run S, `b6097ff` |
 
 Run S and the balance failure are in `runs/rsd_top-ring-reset.rst`. The
 figures below are release 1.1's, whose ring node is the earlier one.
@@ -131,14 +132,19 @@ Every figure is run R's, `make -k -j2 signoff` from a clean clone of
 ## What is open
 
 - The layout of the RTL after release 1.1 is not signed off. Run S
-  (`cbc3057`) signed off the partition and routed the top, and the
-  route-stage balance stopped in its second pass: it had put a buffer at
-  three partition pins, and its incremental route left 222 violations,
-  224 of which the router counted before routing anything. Their cause is
-  not known. `b6097ff` keeps the first pass from driving the partitions
-  out of their window, so that the second pass should not have to
-  buffer them, but it has not yet run to GDS. The integration notes
-  describe release 1.1's layout.
+  (`cbc3057`) signed off the partition and routed the top. Its
+  route-stage balance drove
+  three partitions out of their window and failed its second route;
+  `b6097ff` mends that decision, and the balance then met every target
+  in one pass. The ECO's first round then failed its route, with 244
+  violations left. Both failed routes met DRT-1231 at
+  `counters[111]_reg/SE` and routed again in the same session, and both
+  retries ended on exactly the count of violations that the first attempt
+  had reached when it stopped. The retry of `flow/eco_route.tcl` is
+  therefore suspected of keeping the stopped attempt's routes. The next
+  step is to route the retry in a session of its own and run the top to
+  GDS and sign-off again. The integration notes describe release 1.1's
+  layout.
 - Hold buffers: 2,178 at the top in run R against an aim below 700
   (2,173 in 1.0). The designed trunk, the route-stage balance and the ECO
   did not reduce them. `scripts/hold_census.tcl` on trial N's final top
