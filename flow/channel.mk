@@ -21,9 +21,9 @@ route-channel: global-route-channel
 # repair on the extracted route, if anything falls short
 eco-channel: route-channel
 	@$(STAGE) eco-channel "$(CHANNEL)/6_3_eco.odb" \
-	  "$(CHANNEL)/6_2_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/report.tcl $(CHANNEL_SDC) $(OPENROAD_SETUP)" \
+	  "$(CHANNEL)/6_2_detail_route.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_run.sh flow/report.tcl $(CHANNEL_SDC) $(OPENROAD_SETUP)" \
 	  sh -c 'env LEVEL=rsd_channel EXTRACT_INPUT=6_2_detail_route $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_channel $(OPENROAD) flow/eco.tcl'
+	    env LEVEL=rsd_channel scripts/eco_run.sh $(OPENROAD) flow/eco.tcl'
 
 final-channel: eco-channel
 	@$(STAGE) final-channel "$(CHANNEL_FINAL)" \

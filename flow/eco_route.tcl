@@ -151,33 +151,35 @@ proc eco_route {name threads} {
   }
   puts "eco: wires taken off $destroyed changed nets and $neighbours nets of their neighbours, the other nets keep theirs"
 
-  # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that was not touched: that net loses its wires too, and the route
-  # runs again, at most four times.
+  # The router can stop on a pin without an access point (DRT-1231), well
+  # into a pass, on a net that was not touched. A second detailed_route in
+  # the same session then starts from the stopped pass's markers and
+  # stalls on them: in run S it ended twice on exactly the stopped pass's
+  # count. So the route is never tried again here. The database as it
+  # stands before the route is saved, the pin is noted, and the session
+  # exits with status 3; scripts/eco_run.sh then starts a new session that
+  # moves the pin's cell (eco_route_again) and routes from that database.
   set_thread_count $threads
   set drc_report $::reports/${name}_drc.rpt
+  save_checkpoint ${name}_preroute
   set start [clock seconds]
-  set rerouted [llength $touched]
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} break
-    if {$attempt >= 4 || ![regexp {DRT-1231\]\s+Pin\s+(\S+)\s+does not have} $log -> pin_name]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    if {![regexp {DRT-1231\]\s+Pin\s+(\S+)\s+does not have} $log -> pin_name]} {
       error "eco: detailed route stopped: $message"
     }
-    set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      error "eco: detailed route stopped on $pin_name, whose instance is not in the design: $message"
-    }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    puts "eco: DRT-1231 on $pin_name, net [$net getName] loses its wires, route attempt [expr {$attempt + 1}]"
-    eco_destroy_wire $net
-    incr rerouted
+    set pins [open $::build/${name}_access.pins a]
+    puts $pins $pin_name
+    close $pins
+    puts "eco: DRT-1231 on $pin_name after [expr {[clock seconds] - $start}] s; the route is tried again in a new session from ${name}_preroute"
+    exit 3
   }
+  file delete $::build/${name}_preroute.odb
+  set rerouted [llength $touched]
   set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-  puts [format "eco: detailed route of %d nets in %d s, %d violations left" $rerouted [expr {[clock seconds] - $start}] $violations]
+  puts [format "eco: detailed route of %d changed nets in %d s, %d violations left" $rerouted [expr {[clock seconds] - $start}] $violations]
   if {$violations} {
     error "eco: $violations violations in $drc_report"
   }
@@ -188,4 +190,58 @@ proc eco_route {name threads} {
   global_connect
   check_supplies
   return $rerouted
+}
+
+# A new session after the router stopped on a pin without an access point.
+# From the database saved before that route, the cell of the pin noted last
+# is moved by a few sites and placed legally, with every other cell locked,
+# and the route runs again: its nets and its neighbours' nets lose their
+# wires. A cell moved in an earlier retry stays where that retry put it,
+# since each retry saves its database before routing. The n-th stop on the
+# same pin shifts its cell by the n-th step; a step that leaves the cell
+# where it was is passed over.
+proc eco_route_again {name threads} {
+  set block [ord::get_db_block]
+  set pins [split [string trim [exec cat $::build/${name}_access.pins]] \n]
+  if {[llength $pins] > 4} {
+    error "eco: the router stopped on a pin without an access point [llength $pins] times: $pins"
+  }
+  eco_begin
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set steps {2 -2 4 -4 8 -8 16 -16}
+  foreach pin_name [lrange $pins end end] {
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: the router stopped on $pin_name, whose instance is not in the design"
+    }
+    lassign [$inst getLocation] x y
+    set locked {}
+    foreach other [$block getInsts] {
+      if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+        $other setPlacementStatus LOCKED
+        lappend locked $other
+      }
+    }
+    set moved 0
+    foreach step [lrange $steps [expr {[llength [lsearch -all -exact $pins $pin_name]] - 1}] end] {
+      $inst setLocation [expr {$x + $step * $site}] $y
+      detailed_placement
+      lassign [$inst getLocation] new_x new_y
+      if {$new_x != $x || $new_y != $y} {
+        set moved 1
+        break
+      }
+    }
+    foreach other $locked {
+      $other setPlacementStatus PLACED
+    }
+    if {!$moved} {
+      error "eco: [$inst getName] could not be moved off its place"
+    }
+    dict unset ::eco_masters [$inst getName]
+    puts [format "eco: %s moved by %.3f um, %.3f um to give %s another access" [$inst getName] \
+      [expr {double($new_x - $x) / [$block getDbUnitsPerMicron]}] [expr {double($new_y - $y) / [$block getDbUnitsPerMicron]}] $pin_name]
+  }
+  return [eco_route $name $threads]
 }

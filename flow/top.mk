@@ -82,15 +82,15 @@ balance-top: route-top
 # one extraction and one timing.
 eco-top: balance-top
 	@$(STAGE) eco-top "$(TOP)/6_3_eco.odb" \
-	  "$(TOP)/6_2_balance.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
+	  "$(TOP)/6_2_balance.odb flow/extract.tcl flow/eco.tcl flow/eco_route.tcl scripts/eco_run.sh flow/boundary_hold.tcl flow/one_corner.tcl flow/report.tcl $(TOP_SDC) $(ABSTRACT_VIEWS) $(TOP_SETUP)" \
 	  sh -c 'env LEVEL=rsd_top EXTRACT_INPUT=6_2_balance $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_2_balance ECO_OUTPUT=6_3_eco_hold_1 $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_2_balance ECO_OUTPUT=6_3_eco_hold_1 scripts/eco_run.sh $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold_1 $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_hold_1 ECO_OUTPUT=6_3_eco_hold $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_hold_1 ECO_OUTPUT=6_3_eco_hold scripts/eco_run.sh $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_hold $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_OUTPUT=6_3_eco_both ECO_HOLD_CORNERS=ss $(OPENROAD) flow/eco.tcl && \
+	    env LEVEL=rsd_top ECO_INPUT=6_3_eco_hold ECO_OUTPUT=6_3_eco_both ECO_HOLD_CORNERS=ss scripts/eco_run.sh $(OPENROAD) flow/eco.tcl && \
 	    env LEVEL=rsd_top EXTRACT_INPUT=6_3_eco_both $(OPENROAD) flow/extract.tcl && \
-	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_both ECO_HOLD_TRIGGER=1 $(OPENROAD) flow/eco.tcl'
+	    env LEVEL=rsd_top ECO_CORNERS=ff ECO_INPUT=6_3_eco_both ECO_HOLD_TRIGGER=1 scripts/eco_run.sh $(OPENROAD) flow/eco.tcl'
 
 final-top: eco-top
 	@$(STAGE) final-top "$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_ss.spef $(TOP)/final_ff.spef $(TOP)/final.sdc" \
