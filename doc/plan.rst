@@ -651,9 +651,10 @@ The first synthesis gives 24,152 cells (3,169 um2) for the partition at
 P = 4 and 6,644 cells (2,374 um2, memories included) for the top's own logic,
 so the design holds 30,796 unique cells and about 103,000 placed. P = 4 is
 kept because it lies nearest the planned 24,000 cells a partition. The top's
-own logic synthesizes to 6,742 cells with every function in place, a third
-below the first estimate of 10,000 cells. Its planned size is therefore
-6,742 cells, and no logic is added to reach the estimate.
+own logic synthesizes to 6,734 standard cells with every function in place,
+besides the four banks and the four partitions, a third below the first
+estimate of 10,000 cells. Its planned size is therefore 6,734 cells, and no
+logic is added to reach the estimate.
 
 The partition core counts the cells and the three macros (1,073 um2 by their
 LEF outlines) at 54% starting utilization: (3,169 + 1,073) / 0.54 = 7,855 um2,

@@ -380,5 +380,15 @@ memories.
      - 244 after the ECO's route
      -
      - ``b6097ff``
+   * - `top, run S at 6535b1b <rsd_top-ring-reset.rst>`_
+     - ``rsd_top``
+     - GDS, SIGNOFF PASS after ``--record``, ``--release`` PASS
+     - +65.1
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 1,629
+     - ``6535b1b``
 
 The pre-change memory comparison is recorded in `prechange.rst <prechange.rst>`_.

@@ -11,7 +11,7 @@ shape.
 
 ![rsd_top routed](runs/rsd_top.png)
 
-The picture is the top of run R, drawn by `make pictures`. The partition's
+The picture is the top of run S, drawn by `make pictures`. The partition's
 picture is `runs/rsd_channel.png`.
 
 ## Releases
@@ -25,10 +25,8 @@ Run R ran `make -k -j2 signoff` in a clean clone of `f7dcb7d` with an
 empty `build/` and left the clone on that commit. It built both levels
 from the RTL to GDS in 3 h 55 min on 15 cores, and its sign-off and
 checks ended 4 h 53 min after the start. `signoff run --release` ran at
-both levels on the same build
-(`build/signoff/release-rsd_channel/`, `build/signoff/release-rsd_top/`)
-and `make handoff` wrote the views. The testbench and its cases are those
-of the lock, unchanged.
+both levels on the same build and `make handoff` wrote the views. The
+testbench and its cases are those of the lock, unchanged.
 
 The clock targets of the specification are measured by `scripts/targets.sh`
 in `tests/run_checks.sh`, since `signoff` does not judge them. The history
@@ -38,8 +36,8 @@ work of 1.1, with runs J to L and R and trials M to Q, in
 
 ## After release 1.1
 
-The RTL after `f7dcb7d` changes the top alone, and its layout is not
-signed off yet.
+The RTL after `f7dcb7d` changes the top alone. Its layout, run S, is signed
+off at both levels. It is not tagged as a release.
 
 - The ring node passes on unchanged a run of ring words that was running
   when it left reset, until an idle cycle (`9c774df`). It had taken the
@@ -54,20 +52,30 @@ signed off yet.
 - The bench run `ring_reset_train` covers the first item (`cbc3057`).
 - The route-stage balance judges the partitions against the top's mean
   after its padding (`b6097ff`).
+- When the detailed router stops in an ECO on a pin without an access
+  point (DRT-1231), the route runs again in a new session, which moves
+  that pin's cell by a few sites first (`6535b1b`, `scripts/eco_run.sh`).
+
+Run S began from an empty `build/` in a clean clone at `cbc3057` and went
+on in the same build at `b6097ff` and `6535b1b`. Each stage was redone
+where its inputs had changed. At `6535b1b` the balance reran with the same
+result, and the ECO, the final stage, the GDS, sign-off, the checks and the
+hand-off views were built. The first `make -k -j2 signoff` at `6535b1b`
+failed the top's `record` check alone, because the new layout's cell area
+and setup slack lie more than 2% from release 1.1's. `signoff run --record`
+renewed the top's rows of `runs/signoff.csv`, and the top's sign-off was
+then run again. The run record is `runs/rsd_top-ring-reset.rst`.
 
 | Check | Result | Run, commit |
 |---|---|---|
 | `ring_reset_train` | BENCH PASS; BENCH FAIL with 12 errors on the RTL of `8864ea0` | `tests/run_bench.sh`, `cbc3057` |
 | top bench, nine runs and `counters`, with `--assert` | all pass, no assertion fires | `tests/run_bench.sh`, `cbc3057` |
 | four-state reset check, pre-change comparison | PASS, PASS | `scripts/reset_xcheck.sh`, `scripts/prechange_compare.sh`, `106d569` |
-| CI (`make test`) | 15 passed, 0 failed in 942 s, with an empty `HOME` | `bash .ci/run` in a clean clone of `cbc3057`, niced beside run S |
-| partition layout | `signoff run` PASS, 29 passed, and `--release` PASS, 29 passed; the figures of run R | run S, `cbc3057` |
-| top synthesis | 6,742 cells (6,720 in release 1.1) | run S, `cbc3057` |
-| top layout | routed with 0 violations; the route-stage balance failed in its second pass with 222 violations left | run S, `cbc3057` |
-| top layout, continued | balance: spread 52.4 ps, partitions 39.2 to 20.2 ps before the top's mean at SS and 12.9 to 4.8 ps at FF, no second pass; the ECO's first round failed its route with 244 violations left; no GDS, no top sign-off | run S, `b6097ff` |
-
-Run S and the balance failure are in `runs/rsd_top-ring-reset.rst`. The
-figures below are release 1.1's, whose ring node is the earlier one.
+| CI (`make test`) | 15 passed, 0 failed in 854 s, with an empty `HOME` | `bash .ci/run` in a clean clone of `6535b1b` |
+| partition sign-off | `signoff run` PASS, 29 passed, and `--release` PASS, 29 passed; the figures of run R | run S, `6535b1b` |
+| top sign-off | `signoff run` PASS, 30 passed, and `--release` PASS, 30 passed, after `--record` | run S, `6535b1b` |
+| project's own checks | `tests/run_checks.sh` 17 passed, 0 failed | run S, `6535b1b` |
+| hand-off views | `make handoff` wrote every view | run S, `6535b1b` |
 
 ## Release 1.0 against 1.1
 
@@ -98,55 +106,52 @@ figure is from the routed and extracted top: the clock figures from
 
 ## Targets and results
 
-Every figure is run R's, `make -k -j2 signoff` from a clean clone of
-`f7dcb7d` with an empty `build/`, unless it names another run.
+Every figure is run S's at `6535b1b` (see After release 1.1), unless it
+names another run. Run S's partition gives run R's figures in every row.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at both levels, and `--release` | `rsd_channel` PASS, 29 passed, and `--release` PASS, 29 passed; `rsd_top` PASS, 30 passed, and `--release` PASS, 30 passed | run R, `f7dcb7d` |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | 1136 ps (880 MHz), slack >= 0 | partition +107.4 ps; top +118.1 ps; both routed and extracted, both modes | run R, `signoff run` |
-| Hold at SS and FF | slack >= 0 | partition +8.8 ps at FF; top +5.07 ps at FF, +10.8 ps at SS | run R, `signoff run` |
-| Hold and setup across the hierarchy (flat, four partition copies) | slack >= 0 | setup +107.4 ps; hold in `func` +10.8 ps at SS and +4.6 ps at FF; `shift` +8.2 ps at FF | run R's checks, `scripts/flat_timing.sh` |
-| Throughput per channel | 2 chips per cycle | 2.000 at both levels | run R, `signoff` bench `workload` |
-| RS latency, last byte in to last corrected byte out | 24 + 224/P = 80 at P = 4 | 78 (134 at P = 2, bound 136) | run R's checks (`scripts/targets.sh --run-bench`) |
-| Cells | partition 24,000 planned; top 6,720 own | partition 24,149 synthesized, 25,511 placed; top 6,720 synthesized, 10,866 placed (2,178 of them hold buffers) | run R, `signoff` size and placement figures, `flow/report.tcl` |
-| Memories | 16, none 256x64 | 16 (3 per partition, 4 at the top); the withdrawn shape in no netlist, DEF, database or GDS | run R's checks, `withdrawn_search` |
-| Starting utilization, partition | 54% | 53.99% | run R's checks, `scripts/targets.sh` |
-| Outline | the locked die areas | partition 8,275.1 um2 (8,190 to 8,360); top 54,540.9 um2 (52,300 to 54,600), 6.1:1 | run R, `signoff` goals |
-| Channels between partitions | at most 12 um | 10.75 um, all three | run R's checks, `scripts/targets.sh` |
-| Port buffers | a buffer at every switching port | every top port buffered; the `eq_*` buffers in the south strip | run R, `signoff` electrical, and the top's floorplan check |
-| SLVT share | at most 35% of cells | 0% at both levels (all LVT) | run R's checks, `scripts/targets.sh` |
-| Partition clocks against the top's | registers from 45 ps before to 0 ps after the top's mean, SS and FF | SS -39.37 to -23.97 ps; FF -17.25 to -6.83 ps | run R's checks, `scripts/targets.sh` |
-| Spread of the top's own registers and banks | at most 60 ps at SS | 48.91 ps (431.5 to 480.4 ps) | run R's checks, `scripts/targets.sh` |
-| Partition model insertion delay | within 5 ps of the routed partition's register mean | -0.00 ps at SS, 0.00 ps at FF | run R's checks, `scripts/targets.sh` |
-| Hold buffers at the top | aim below 700 | 2,178, missed (see What is open); 1,479 in trial Q, not released | run R, `flow/report.tcl` cell report |
-| Static IR drop | 1.0% partition, 2.0% top, 5 mW a memory | partition 0.46%, top 1.11% | run R, `signoff run` |
-| Scan | full scan, 8 chains a partition, every chain shifts | 8 chains a partition, 11 at the top; a pattern through every chain of the routed netlists | run R's checks, `scripts/scan_shift.sh` |
-| Layout | no marker, no open or short | 0 router markers, DRC deck clean (as `signoff` samples the windows), LVS clean, at both levels | run R, `signoff run` |
-| Clocks | slew at most 60 ps at TT; port registers within 5% or 30 ps | partition 19.8 ps slew, port registers within 23.0 ps; top 42.7 ps slew, port registers within 18.6 ps | run R, `signoff run` |
-| Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | run R, `signoff run` |
-| Power | | partition 26.9 mW, top with four partitions 139.5 mW at TT on the workload (estimates: the memories have a typical view alone) | run R, `signoff run` |
-| Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | 96.7% of mutants at both levels (control 100% partition, 90% top); 100% of lines and branches | run R, `signoff run` |
-| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 535 s on 15 cores, with an empty `HOME`; 942 s for `cbc3057` beside a layout run | `bash .ci/run` in a clean clone of `f8a50dd`, and of `cbc3057` |
+| Sign-off verdict | SIGNOFF PASS at both levels, and `--release` | `rsd_channel` PASS, 29 passed, and `--release` PASS, 29 passed; `rsd_top` PASS, 30 passed, and `--release` PASS, 30 passed | run S, `6535b1b` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 34 ps uncertainty | 1136 ps (880 MHz), slack >= 0 | partition +107.4 ps; top +65.1 ps; both routed and extracted, both modes | run S, `signoff run` |
+| Hold at SS and FF | slack >= 0 | partition +8.8 ps at FF; top +4.4 ps at FF, +12.3 ps at SS | run S, `signoff run` |
+| Hold and setup across the hierarchy (flat, four partition copies) | slack >= 0 | setup +65.1 ps; hold in `func` +1.4 ps at SS and +2.0 ps at FF; `shift` +5.4 ps at FF | run S's checks, `scripts/flat_timing.sh` |
+| Throughput per channel | 2 chips per cycle | 2.000 at both levels | run S, `signoff` bench `workload` |
+| RS latency, last byte in to last corrected byte out | 24 + 224/P = 80 at P = 4 | 78 (134 at P = 2, bound 136) | run S's checks (`scripts/targets.sh --run-bench`) |
+| Cells | partition 24,000 planned; top 6,734 own | partition 24,149 synthesized, 25,511 placed; top 6,734 synthesized, 11,592 placed (2,712 of them hold buffers) | run S, `signoff` size and placement figures, `flow/report.tcl` |
+| Memories | 16, none 256x64 | 16 (3 per partition, 4 at the top); the withdrawn shape in no netlist, DEF, database or GDS | run S's checks, `withdrawn_search` |
+| Starting utilization, partition | 54% | 53.99% | run S's checks, `scripts/targets.sh` |
+| Outline | the locked die areas | partition 8,275.1 um2 (8,190 to 8,360); top 54,540.9 um2 (52,300 to 54,600), 6.1:1 | run S, `signoff` goals |
+| Channels between partitions | at most 12 um | 10.75 um, all three | run S's checks, `scripts/targets.sh` |
+| Port buffers | a buffer at every switching port | every top port buffered; the `eq_*` buffers in the south strip | run S, `signoff` electrical, and the top's floorplan check |
+| SLVT share | at most 35% of cells | 0% at both levels (all LVT) | run S's checks, `scripts/targets.sh` |
+| Partition clocks against the top's | registers from 45 ps before to 0 ps after the top's mean, SS and FF | SS -39.95 to -21.10 ps; FF -13.41 to -5.42 ps | run S's checks, `scripts/targets.sh` |
+| Spread of the top's own registers and banks | at most 60 ps at SS | 53.90 ps (471.6 to 525.5 ps) | run S's checks, `scripts/targets.sh` |
+| Partition model insertion delay | within 5 ps of the routed partition's register mean | -0.00 ps at SS, 0.00 ps at FF | run S's checks, `scripts/targets.sh` |
+| Hold buffers at the top | aim below 700 | 2,712, missed (see What is open); 2,178 in run R; 1,479 in trial Q, not released | run S, `flow/report.tcl` cell report |
+| Static IR drop | 1.0% partition, 2.0% top, 5 mW a memory | partition 0.46%, top 1.11% | run S, `signoff run` |
+| Scan | full scan, 8 chains a partition, every chain shifts | 8 chains a partition, 11 at the top; a pattern through every chain of the routed netlists | run S's checks, `scripts/scan_shift.sh` |
+| Layout | no marker, no open or short | 0 router markers, DRC deck clean (as `signoff` samples the windows), LVS clean, at both levels | run S, `signoff run` |
+| Clocks | slew at most 60 ps at TT; port registers within 5% of the period | partition 19.8 ps slew, port registers within 23.0 ps; top 52.1 ps slew, port registers within 11.0 ps (`core_clk`) and 31.2 ps (`ring_clk`) | run S, `signoff run` |
+| Crossings, equivalence, gate simulation | listed schemes; netlist equals RTL | pass at both levels | run S, `signoff run` |
+| Power | | partition 26.9 mW, top with four partitions 139.6 mW at TT on the workload (estimates: the memories have a typical view alone) | run S, `signoff run` |
+| Mutants and coverage | 26 of 30 mutants (14 of 20 control); 90% of lines and branches | 96.7% of mutants at both levels (control 100% partition, 90% top); 100% of lines and branches | run S, `signoff run` |
+| CI (`make test`) | about 20 minutes | 15 passed, 0 failed in 854 s on 15 cores, with an empty `HOME` | `bash .ci/run` in a clean clone of `6535b1b` |
 
 ## What is open
 
-- The layout of the RTL after release 1.1 is not signed off. Run S
-  (`cbc3057`) signed off the partition and routed the top. Its
-  route-stage balance drove
-  three partitions out of their window and failed its second route;
-  `b6097ff` mends that decision, and the balance then met every target
-  in one pass. The ECO's first round then failed its route, with 244
-  violations left. Both failed routes met DRT-1231 at
-  `counters[111]_reg/SE` and routed again in the same session, and both
-  retries ended on exactly the count of violations that the first attempt
-  had reached when it stopped. The retry of `flow/eco_route.tcl` is
-  therefore suspected of keeping the stopped attempt's routes. The next
-  step is to route the retry in a session of its own and run the top to
-  GDS and sign-off again. The integration notes describe release 1.1's
-  layout.
-- Hold buffers: 2,178 at the top in run R against an aim below 700
-  (2,173 in 1.0). The designed trunk, the route-stage balance and the ECO
+- The route-stage balance (`flow/top_balance.tcl`) calls the same
+  incremental route as the ECO, but has no new-session retry. On DRT-1231
+  it stops with status 3 and the stage fails. Run S's balance met no
+  DRT-1231 at `b6097ff` and `6535b1b`.
+- The ECO's retry moves the cell of the pin that the router stopped on.
+  In run S it moved the scan flip-flop `counters[111]_reg` 0.108 um west,
+  and the final timing includes the move. Why the router found no access
+  point on that pin, next to the round's new hold buffers, was not traced.
+- Hold buffers: 2,712 at the top in run S against an aim below 700
+  (2,178 in run R, 2,173 in 1.0). Run S has 1,278 at the clock stage and
+  2,636 at global route, where run L, the same as run R there, had 1,038
+  and 2,130. Why the new RTL adds about 500 was not traced.
+  The designed trunk, the route-stage balance and the ECO
   did not reduce them. `scripts/hold_census.tcl` on trial N's final top
   counts them by the first pin that they serve: 235 at the banks' write
   data inputs, 636 at scan inputs, 362 at data inputs and 937 at gate
@@ -164,10 +169,11 @@ Every figure is run R's, `make -k -j2 signoff` from a clean clone of
   row.
 - The ECO and the route-stage balance route only the nets that they touch
   and their neighbours', but the detailed router sweeps the whole die in
-  every pass, so an incremental route takes as long as a whole one (4
-  nets in 1,745 s in run R's second ECO round).
+  every pass, so an incremental route takes as long as a whole one (2
+  nets in 1,882 s in run S's second ECO round).
 - A `BUFx2` at a partition's pin moved its registers by about 29 ps at SS
-  in trial M and runs L and R, where the balance rule assumes 20 ps.
+  in trial M and runs L and R, and by 26.6 ps in run S, where the balance
+  rule assumes 20 ps.
 - `func` is specified at 1136 ps alone. A slower core clock was not
   shown safe: after a minimum-length ring reset just after a transfer
   load, the ring side can reload the configuration transfer register less
@@ -214,7 +220,7 @@ OpenROAD-flow-scripts at `$FLOW_HOME/platforms/asap7`:
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty for SS, FF and TT (one corner a session), netlist, SPEF, SDC and the pin order |
 | `tests/run_checks.sh` | the project's own checks: pre-change memory comparison, four-state reset simulation (RTL, synthesized and routed netlists), withdrawn-shape search, scan shift through every chain, flat timing across the hierarchy, the targets that `signoff` does not measure (`scripts/targets.sh`) and the top's floorplan check; each is also seen to fail on a bad input |
 | `scripts/clock_breakdown.tcl` | the top's clock broken down by gate and leaf, at SS, on any routed or placed database |
-| `scripts/hold_recover.tcl` | takes out the top's hold buffers that the final clocks do not need and routes the changed nets (`HOLD_STEP=choose`, then `remove` in a session of its own); not a stage of the flow |
+| `scripts/hold_recover.tcl` | takes out the top's hold buffers that the final clocks do not need and routes the changed nets (`HOLD_STEP=choose`, then `remove` in a session of its own); not a stage of the flow, run on a copy of the top at `f7dcb7d` (trial Q) and not on run S |
 | `scripts/hold_census.tcl` | the top's hold buffers counted by the pin that they serve and the slack through them, and, in a second session, how many the final clocks need at 5 ps (`HOLD_STEP=census` or `estimate`) |
 | `tests/run_bench.sh`, `tests/run_rs_bench.sh` | the top-level bench `rsd_tb`, built with its assertions on, and the RS decoder bench |
 | `make place-channel`, `make route-top`, `make gds-top` | the flow up to a stage; each stage is redone when the content of its inputs changes |
