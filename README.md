@@ -147,6 +147,22 @@ names another run. Run S's partition gives run R's figures in every row.
   In run S it moved the scan flip-flop `counters[111]_reg` 0.108 um west,
   and the final timing includes the move. Why the router found no access
   point on that pin, next to the round's new hold buffers, was not traced.
+- The top's FF timing model (`build/handoff/rsd_top/rsd_top_ff.lib`,
+  run S) gives the `core_clk` clock tree path as 254.2 to 292.5 ps, later
+  at its minimum than the TT model's 168.8 ps. At SS the earliest
+  `core_clk` pin is `u_channel0/core_clk` (208.2 ps by
+  `report_clock_latency`), near the SS model's 219.1 ps. At FF the model's
+  minimum lies after the partitions' clock pins (158.9 to 166.9 ps with the
+  port's driver, `7_final.balance.txt`), so it reads too late there. Why
+  was not traced.
+  Run R's FF model gave 119.1 to 276.9 ps. The integration notes, section
+  Insertion delays, give the figures.
+- The final stage's own report (`build/rsd_top/reports/7_final.timing.txt`),
+  which reads the constraints before the parasitics, shows -0.1 ps of hold
+  at FF from `scan_in[9]` to `g_lane[0].u_word_assembler.assembled[5]_reg/SI`
+  in run S. Sign-off reads +9.0 ps there and flat timing +2.0 ps; the
+  per-corner final reports, which read the constraints as sign-off does,
+  give +4.4 ps as the worst hold at FF.
 - Hold buffers: 2,712 at the top in run S against an aim below 700
   (2,178 in run R, 2,173 in 1.0). Run S has 1,278 at the clock stage and
   2,636 at global route, where run L, the same as run R there, had 1,038
