@@ -71,7 +71,7 @@ then run again. The run record is `runs/rsd_top-ring-reset.rst`.
 | `ring_reset_train` | BENCH PASS; BENCH FAIL with 12 errors on the RTL of `8864ea0` | `tests/run_bench.sh`, `cbc3057` |
 | top bench, nine runs and `counters`, with `--assert` | all pass, no assertion fires | `tests/run_bench.sh`, `cbc3057` |
 | four-state reset check, pre-change comparison | PASS, PASS | `scripts/reset_xcheck.sh`, `scripts/prechange_compare.sh`, `106d569` |
-| CI (`make test`) | 15 passed, 0 failed in 854 s, with an empty `HOME` | `bash .ci/run` in a clean clone of `6535b1b` |
+| CI (`make test`) | 15 passed, 0 failed in 854 s and in 738 s, with an empty `HOME` | `bash .ci/run` in clean clones of `6535b1b` and `f2dd23a` |
 | partition sign-off | `signoff run` PASS, 29 passed, and `--release` PASS, 29 passed; the figures of run R | run S, `6535b1b` |
 | top sign-off | `signoff run` PASS, 30 passed, and `--release` PASS, 30 passed, after `--record` | run S, `6535b1b` |
 | project's own checks | `tests/run_checks.sh` 17 passed, 0 failed | run S, `6535b1b` |
